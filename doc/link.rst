@@ -182,6 +182,37 @@ Bit    Event             Width  Largest burst counted exactly
 3      idle word         4      20 idle words in a row (a frame carries at most four)
 =====  ================  =====  =========================================================
 
+Pins and abstract
+-----------------
+
+The pins stand on the west and east edges, alternating between M4 and M6,
+and each is 0.8 um long (``pin_length`` in ``flow/eab_link/settings.tcl``).
+The outer 0.4 um of each pin edge is a pin access strip for the top level.
+The pin stage (``flow/eab_link/pins.tcl``) covers the strips on M4, M5 and
+M6 with routing blockages, leaving out only the pins on their own layer,
+grown by the layer's spacing. No other wire of the partition runs in a
+strip, and the partition joins its pins over their inner 0.4 um.
+
+The abstract (``flow/common/write_abstract.tcl``) still blocks the whole
+block on every layer that the partition uses, but it cuts the M4 to M6
+obstructions back to the core side of the strips (x = 0.4 to 89.456 um).
+Each signal pin is written as its outer 0.4 um, which is the part that the
+top reaches. Note that the pin shapes in the abstract are therefore only a
+part of the drawn pin metal.
+
+The strips are needed because in trials the top's router reached a
+partition pin only by a via up from the pin (M4 to M5, M6 to M7), never
+along the pin's own layer. With the whole block covered to M6, it found no
+access point on any M4 pin of the partition:
+
+.. code-block:: text
+
+   [ERROR DRT-0073] No access point for u_link0/core_rst_n (eab_link).
+
+core_rst_n was only the first M4 pin in the LEF. Moved to another pin slot,
+it took the error with it, and with the LEF reordered the error moved to
+the new first M4 pin. With M5 open over the pins the error was gone.
+
 Changing ELASTIC_DEPTH
 ----------------------
 

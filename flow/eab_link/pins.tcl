@@ -61,6 +61,45 @@ foreach bterm [$block getBTerms] {
 }
 puts "pins: [llength $west] west, [llength $east] east"
 
+# Keep the pin access strips free
+# Each strip is blocked on M4 to M6 except for the pins on their own
+# layer, grown by the layer's spacing, so no other wire of the partition
+# runs there.
+set tech [[ord::get_db] getTech]
+set die [$block getDieArea]
+set strip [ord::microns_to_dbu $pin_access_strip]
+set blockages 0
+foreach layer_name $pin_access_layers {
+    set layer [$tech findLayer $layer_name]
+    set spacing [$layer getSpacing]
+    foreach {x0 x1} [list [$die xMin] [expr {[$die xMin] + $strip}] [expr {[$die xMax] - $strip}] [$die xMax]] {
+        set spans {}
+        foreach bterm [$block getBTerms] {
+            foreach bpin [$bterm getBPins] {
+                foreach box [$bpin getBoxes] {
+                    if {[[$box getTechLayer] getName] ne $layer_name} continue
+                    if {[$box xMax] <= $x0 || [$box xMin] >= $x1} continue
+                    lappend spans [list [expr {[$box yMin] - $spacing}] [expr {[$box yMax] + $spacing}]]
+                }
+            }
+        }
+        set y [$die yMin]
+        foreach span [lsort -integer -index 0 $spans] {
+            lassign $span y0 y1
+            if {$y0 > $y} {
+                odb::dbObstruction_create $block $layer $x0 $y $x1 $y0
+                incr blockages
+            }
+            set y [expr {max($y, $y1)}]
+        }
+        if {$y < [$die yMax]} {
+            odb::dbObstruction_create $block $layer $x0 $y $x1 [$die yMax]
+            incr blockages
+        }
+    }
+}
+puts "pins: $blockages routing blockages keep the pin access strips on $pin_access_layers"
+
 # Fix the rx clock mux beside rx_clk
 # scan_clk and test_mode arrive on the east edge, and the placer would pull
 # the mux there, so the functional clock would cross the partition twice.

@@ -18,8 +18,18 @@ set site asap7sc7p5t
 # An M6 shape may not be an even multiple of its 0.032 um minimum tall, so
 # M6 pins are one wire wide. M4 pins stay at 0.064 um.
 set pin_layers {M4 M6}
-set pin_length 0.4
+set pin_length 0.8
 set pin_widths {M4 0.064 M6 0.032}
+
+# Pin access strips
+# The top level's router finds no planar access into a hard block, only a
+# via from M4 up to M5 or from M6 up to M7 over the pin (DRT-0073 on every
+# M4 pin while the block was covered to M6). The outer 0.4 um of each pin
+# edge therefore holds only the pins on M4 to M6, and the abstract leaves
+# it open to the top. The partition reaches its pins over their inner
+# 0.4 um.
+set pin_access_strip 0.4
+set pin_access_layers {M4 M5 M6}
 set west_pins {rx_data[127:64] rx_clk rx_rst_n rx_data[63:0]}
 set east_pins {lnk_data[127:64] lnk_valid lnk_marker lnk_first clk_core core_rst_n
     lnk_locked lnk_event[3:0] lnk_data[63:0] scan_clk scan_en test_mode scan_in[1:0] scan_out[1:0]}
