@@ -13,7 +13,7 @@ model:
 # Function checks of both levels, the partition's flow through placement
 # with its checks, and the early sign-off of both placed levels. The top
 # is placed on views of the placed partition, since CI does not route it.
-SIGNOFF_FUNCTION ?= lock,design,bench,mutants
+SIGNOFF_FUNCTION ?= lock,design,bench,coverage,mutants
 
 .PHONY: ci ci-function
 ci: ci-function ci-link link-early

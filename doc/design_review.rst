@@ -112,8 +112,10 @@ First review
      - The 8.36 x 42 um schedule SRAM did not fit in the 10.8 um gap between
        the plane 1 and plane 2 blocks.
      - medium
-     - It is placed rotated in the north strip beside the AXI slave, with its
-       read data registered once on the way to the merge.
+     - It stands upright and mirrored at the north end of the merge strip,
+       with its read data registered once on the way to the merge. The
+       rotated placement in the north strip of the first fix was dropped,
+       because the router could not reach rd_out[0].
      - the floorplan check in CI
    * - R12
      - The merge's vertical buses needed more M7 tracks than remain beside the

@@ -5,15 +5,16 @@ The top level eab_top follows its data flow from west to east. Each plane's
 link enters on the west edge, crosses its partition, is written into the
 four deskew banks east of the partition, and leaves the merge as 512-bit
 beats on the east edge. The four partitions stand in one column flush with
-the rx pin strip, plane 0 at the north. The AXI4-Lite slave and the
-configuration registers sit in the north strip beside the clk_core pin, and
-the test ports are on the south edge.
+the rx pin strip, plane 0 at the north. The AXI4-Lite slave sits in the
+north strip beside the clk_core pin, the configuration registers in the
+north strip and the plane 0 block, and the schedule SRAM at the north end
+of the merge strip. The test ports are on the south edge.
 
 The floorplan is built by the stages ``2_1_floorplan`` to ``2_7_clock_root``
 of the top-level flow (``make top-floorplan``, then ``make top-place``). Its
-scripts find the partitions, banks, clock cells and register groups by their
-masters and instance names, so they follow the netlist rather than fixed
-coordinates. The sizes below are the settings in
+scripts find the partitions, banks, clock cells and release registers by
+their masters and instance names, so they follow the netlist rather than
+fixed coordinates. The sizes below are the settings in
 ``flow/eab_top/settings.tcl`` and the partition abstract of 89.856 x 42.12
 um. Placed figures are given in the run record eab_top placement.
 
@@ -32,15 +33,16 @@ partition channel                5.0         lnk_* wires into the deskew channel
 west bank column                 16.72       banks 0 and 1 of the plane, mirrored
 shared channel                   18.0        packer, staging and read registers
 east bank column                 16.72       banks 2 and 3 of the plane
-merge strip                      24.4        merge, egress and credit registers
-die                              173.718     3,217 sites
+merge strip                      24.08       merge, egress and credit registers,
+                                             schedule SRAM at the north end
+die                              173.394     3,211 sites
 ===============================  ==========  ===========================================
 
 ===============================  ===========  ===========================================
 Region, north to south           Height (um)  Holds
 ===============================  ===========  ===========================================
-north strip                      12.0         AXI slave, registers, clk_cfg divider,
-                                              schedule SRAM
+north strip                      12.0         AXI slave, configuration registers,
+                                              clk_cfg divider
 partition                        42.12        four of them
 partition channel                12.0         three of them, 11.832 um once placed
 south strip                      6.0          test port buffers, 6.5 um once placed
@@ -52,26 +54,28 @@ at the north and south edges, so no rail or strap reaches the die edge,
 where it would become a supply pin below M7.
 
 Utilization at the top is the area of the standard cells with scan flops
-plus the SRAM area, over the core less the partition footprints. The core
-is 173.502 x 221.94 um. With the synthesized top (9,103 flops, 5,964 um2 of
-cells with scan flops) and 6,130 um2 of SRAMs, this gives:
+plus the SRAM area, over the core less the partition footprints. The
+outline is the one frozen with the RTL, and the merge strip takes up the
+rounding (Kalamazoo-EAB specification, section Outline at RTL freeze). The
+core is 173.178 x 221.94 um. With the synthesized top (9,109 flops,
+5,979.1 um2 of cells with scan flops) and 6,129.6 um2 of SRAMs, this gives:
 
 .. code-block:: text
 
-   core           173.502 x 221.94            = 38,507 um2
-   partitions     4 x 89.856 x 42.12          = 15,139 um2
-   top area       38,507 - 15,139             = 23,368 um2
-   utilization    (5,964 + 6,130) / 23,368    = 51.8%
+   core           173.178 x 221.94                 = 38,435.1 um2
+   partitions     4 x 89.856 x 42.12               = 15,138.9 um2
+   top area       38,435.1 - 15,138.9              = 23,296.2 um2
+   utilization    (5,979.1 + 6,129.6) / 23,296.2   = 52.0%
 
 The plan's first outline of 167 x 222 um assumed 2,850 um2 of top cells and
 a 110 um partition. With the synthesized areas, its widths (2 um pin strip,
-8 um shared channel, 8.6 um merge strip) give a 146.9 um die at 68.9%. At
-52% the die must be about 172.6 um wide at this height. The extra width went
-where the logic is: 10 um to each shared channel, 15.8 um to the merge strip
-and 1 um to the pin strip. The deskew logic of a plane is about 670 um2 and
-the merge with the egress registers about 1,920 um2, so the merge strip
-holds its group at about 40% and each plane's two channels and half gaps
-hold theirs at about 60%.
+8 um shared channel, 8.6 um merge strip) give a 146.9 um die at about 69%.
+At 52% the die must be about 173.4 um wide at this height. The extra width
+went where the logic is: 10 um to each shared channel, 15.48 um to the
+merge strip and 1 um to the pin strip. The deskew logic of a plane is about
+670 um2 and the merge with the egress registers about 1,920 um2, so the
+merge strip holds its group at about 40% and each plane's two channels and
+half gaps hold theirs at about 60%.
 
 The floorplan check counts every placed standard cell, taps and repair
 buffers included, so its figure is a little above the synthesis estimate.
@@ -112,16 +116,30 @@ Plane      Partition y   Bank rows y  West x (MY)   East x (R0)
                          6.000
 =========  ============  ===========  ============  =========
 
-The 256x32 schedule SRAM is turned on its side (R90, 42 x 8.36 um) and
-placed at the east end of the north strip, 0.5 um from the north and east
-edges, at x = 131.218 um and y = 213.62 um. Its pins then face south
-towards the plane 0 block and the merge. Macro positions are snapped so that
-their M4 and M6 pins lie on the routing tracks.
+The 256x32 schedule SRAM (8.36 x 42 um) stands upright at the north end of
+the merge strip, beside the plane 0 east bank column, at x = 150.296 um and
+y = 179.904 um (to 158.656 and 221.904 um). It is mirrored (MY), so its pins,
+which the macro has on its west edge, face east into the merge. The
+placement asks for 0.6 um below the north edge (``schedule_margin``), and
+the snap to the pin tracks leaves 0.576 um.
+
+Do not turn the SRAM on its side. The kit's SRAM views are reached along
+M4 from their pin edge only, and turned (R90) in the north strip the pins
+lay along the south edge. rd_out[0] sits 24 nm from the end of one of the
+macro's own M4 VSS rails, and the detailed router found no access point on
+it:
+
+.. code-block:: text
+
+   [ERROR DRT-0073] No access point for u_schedule.u_sram.u_macro/rd_out[0] (fakeram7_256x32).
+
+Macro positions are snapped so that their M4 and M6 pins lie on the
+routing tracks.
 
 Clock root and cluster
 ----------------------
 
-The clock cells and the small control groups are fixed by
+The clock cells and the release registers are fixed by
 ``flow/eab_top/clock_root.tcl`` before global placement, so the placer
 cannot pull them towards their loads. Each cell is put on the nearest free
 site of its row, two sites clear of taps and of the cells fixed before it.
@@ -129,8 +147,9 @@ site of its row, two sites clear of taps and of the cells fixed before it.
 =====================================  =========================================================
 Cells                                  Place
 =====================================  =========================================================
-``u_clocks.u_core_mux``                top row under the clk_core pin (x = 86.83 um)
-core reset flop, ``cfg_divider``,      the row below, east of the pin (x = 87.0 to 91.1 um)
+``u_clocks.u_core_mux``                top row under the clk_core pin at the middle of the
+                                       north edge
+core reset flop, ``cfg_divider``,      the row below, east of the pin
 ``u_cfg_buf``, ``u_cfg_mux``
 nine ``u_clocks.u_gate_*`` ICGs        one row at y = 108.27 um in the gap between the plane 1
                                        and plane 2 blocks, 3.24 um apart and centred on the
@@ -138,21 +157,34 @@ nine ``u_clocks.u_gate_*`` ICGs        one row at y = 108.27 um in the gap betwe
 nine enable registers and their        the row above their gate
 inverters
 141 ``u_release`` registers            evenly over every other row of the same gap
-700 ``u_regs`` registers               evenly over every other row of the north strip, from
-                                       80 um west to 40 um east of the clk_core pin
 =====================================  =========================================================
 
-The AXI slave (``u_axi``) is not fixed. Its ports pull it into the north
-strip east of the pin, among the east end of the registers. Note that the
-placement with these groups fixed does not yet route globally without
-overflow (see the placement record). The gates are found as the ICG cells under
-``u_clocks.u_gate_*``, and each enable register by tracing the gate's ENA
-pin back through its inverter. The trunk column runs down the middle of
-the shared channels to the cluster.
+The gates are found as the ICG cells under ``u_clocks.u_gate_*``, and each
+enable register by tracing the gate's ENA pin back through its inverter.
+The trunk column runs down the middle of the shared channels to the
+cluster.
 
-Placement regions (``dbRegion``) would be the natural way to hold these
-groups, but global placement diverged with any region (see the placement
-record), so registers are fixed and their logic is left to the placer.
+The AXI slave (``u_axi``) and the 700 configuration registers (``u_regs``)
+are not fixed. The ports pull the slave into the north strip east of the
+pin. The placer puts the registers in the north strip and the plane 0
+block, north of the plane 1 block, and two event capture registers
+(``u_regs.event_seen[16]`` and ``[19]``) beside partitions 2 and 1, where
+their events arrive. The floorplan check holds the counters and access
+registers (``u_regs.counter*``, ``u_regs.access*``) north of the plane 1
+block.
+
+Do not fix the configuration registers in the north strip. Only M7 crosses
+the partitions, so over the top partition the registers' logic has nothing
+but the strip's own horizontal tracks. Fixed over 120 um of the strip (run
+J), they left 241 overflows in global routing at placement, all in the
+north strip over the top partition (x = 40 to 100 um, y = 200 to 222 um).
+Placed freely (run K), the top shows no overflow in global routing at
+placement and +76.8 ps of clk_core setup slack (slow corner, ideal clocks).
+
+Placement regions (``dbRegion``) would be the natural way to hold the
+release group, but global placement diverged with any region (see the
+placement record), so its registers are fixed and their logic is left to
+the placer.
 
 Pins
 ----
@@ -181,20 +213,28 @@ Keep-outs
 Every macro has a 0.5 um keep-out. The rows are cut to it when the taps are
 placed, and a placement blockage of the macro box grown by 0.5 um makes it
 explicit. The narrow keep-out leaves 2.5 um of rows in the rx pin strip for
-the port buffers. The stacked banks of a column abut. The partition
+the port buffers. The stacked banks of a column abut, and so do the
+keep-outs of the schedule SRAM and the plane 0 east column. The partition
 channels are blocked as described under Partitions and banks.
 
 Routing layers and the M7 reservation
 -------------------------------------
 
-The partitions route on M1 to M6, and the top on M2 to M7. A third of the M7
-tracks is reserved for the chip's cross-port buses as routing blockages in
-ten evenly spaced vertical bands over the full die height. The die has 2,714
-M7 tracks (0.064 um pitch), so each band is 91 tracks (5.824 um) wide, at a
-pitch of 271.4 tracks (17.37 um), 910 tracks or 33.5% in all. The first band
-starts at x = 7.792 um. Its phase keeps the bands off the rx pin strip and
-whole within the die, and leaves the trunk column 5.8 um clear of the
-nearest band.
+The partitions route on M1 to M6, and the top on M2 to M7. The top reaches
+a partition pin in the outer 0.4 um of the partition's pin edge, which the
+partition keeps free on M4 to M6 and its abstract leaves open
+(Kalamazoo-EAB link partition document, section Pins and abstract).
+Elsewhere the top crosses a partition on M7 only.
+
+A third of the M7 tracks is reserved for the chip's cross-port buses as
+routing blockages in ten evenly spaced vertical bands over the full die
+height. Each band is a whole number of tracks, rounded up so that the ten
+together cover at least a third. The floorplan stage places the bands from
+the die width. Their phase keeps them off the rx pin strip and whole within
+the die, and leaves the trunk column as far as it can from the nearest
+band. On the 173.718 um die of the placement record the bands were 91
+tracks (5.824 um) wide at a pitch of 271.4 tracks, 33.5% of the M7 tracks,
+with the trunk column 5.8 um clear.
 
 The merge's vertical buses (at least 512 wires across mid-height) use M5 and
 M3, which pass over the banks because their obstructions stop at M4.
@@ -215,11 +255,10 @@ M7                supply pins: a VDD and VSS pair of 0.544 um straps, 0.5 um apa
 Over a partition only the M7 straps remain, and they reach the partition's
 M6 supply pins directly. Vias between M6 and M7 use a cut pitch of 0.078 um
 in the core grid and in the partition grid, because the default via arrays
-break the deck's V6 spacing. The banks have their supply on M4 under the M5
-straps. The turned schedule SRAM has its M4 supply parallel to M5, so it
-gets M6 straps of its own at a 1.6 um pitch, joined to M4 below and M7
-above. The M7 straps leave the middle of every gap between bands to the
-trunk and the egress wires. The pdn stage fails if a strap lies in a band.
+break the deck's V6 spacing. The banks and the schedule SRAM have their
+supply on M4, which the M5 straps cross, and they share one macro grid
+joined from M4 to M5. The M7 straps leave the middle of every gap between
+bands to the trunk and the egress wires. The pdn stage fails if a strap lies in a band.
 
 The static IR drop budget at the top is 2.0% of the supply, with 4 mW for
 each bank and 2 mW for the schedule SRAM.
@@ -261,9 +300,10 @@ checks on ``build/eab_top/3_4_detail_place.odb``:
 * ``scripts/check_floorplan.tcl`` holds the database to
   ``flow/eab_top/plan.tcl``: die height, utilization, pin sides and layers,
   macro orientations, keep-outs, the partition column and its plain
-  channels, the fixed clock cells, routing layers, the M7 reservation
-  (tracks covered, number of bands, equal widths and pitch) and the eight
-  chains.
+  channels, the fixed clock cells and release registers, the
+  configuration registers north of the plane 1 block, routing layers, the
+  M7 reservation (tracks covered, number of bands, equal widths and pitch)
+  and the eight chains.
 
 Note that ``check_setup`` is not run in shift mode. OpenSTA passes no clock
 edge through an ICG whose SE is held at 1, and the partition views carry

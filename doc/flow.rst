@@ -6,14 +6,19 @@ top level. It is synthesized by OpenROAD-flow-scripts (ORFS) and then built
 by the project's own Tcl stages, each of which reads the previous database
 and writes its own under ``build/eab_link/``. The top level uses the same
 stage runner, checks and conventions from ``flow/common/`` with its own
-settings. This document covers the partition from RTL to its GDS and the
-views that the top level reads.
+settings. This document covers the partition from RTL to its GDS, the
+views that the top level reads, and the stages that both levels share.
 
 Running the flow
 ----------------
 
-Run every command from the repository root. The flow uses four threads
-(``NUM_CORES=4``), and you can change that on the command line.
+Run every command from the repository root. The partition's flow uses four
+threads (``NUM_CORES=4``), and you can change that on the command line.
+The top level's stages run on eight threads (``TOP_THREADS`` in
+``flow/eab_top/eab_top.mk``, also applied in ``flow/eab_top/backend.mk``),
+because a stage repeats its result exactly only at the same thread count.
+Note that a ``NUM_CORES`` given on make's command line still overrides the
+eight, so leave it off when you build the top.
 
 ==========================  ==========================================================
 Target                      Result
@@ -59,7 +64,8 @@ Database               Script                               Work
 2_1_floorplan          ``flow/eab_link/floorplan.tcl``      die from the scan cell area, rows and tracks
 2_2_scan_swap          ``flow/common/scan_swap.tcl``        each DFFHQN replaced by its SDFH twin
 2_3_tapcell            ``flow/common/tapcell.tcl``          well taps and end caps
-2_4_pins               ``flow/eab_link/pins.tcl``           pins on the west and east edges, clock mux
+2_4_pins               ``flow/eab_link/pins.tcl``           pins on the west and east edges, pin access
+                                                            strips, clock mux
 2_5_pdn                ``flow/eab_link/pdn.tcl``            M1 and M2 rails, M5 and M6 straps
 3_1_global_place       ``flow/common/global_place.tcl``     timing-driven global placement
 3_2_scan_stitch        ``flow/common/scan_stitch.tcl``      two chains stitched by location
@@ -81,6 +87,12 @@ reports                ``flow/common/report_final.tcl``     routed timing per mo
 On a clean checkout the run to placement takes about three minutes, and
 the run to GDS about 25 minutes on four threads, two thirds of it in
 detailed routing.
+
+The top level runs the common stages with its own settings and adds its
+own scripts in ``flow/eab_top/``. Its clock trunk, tree and balance stages
+(``clock_trunk.tcl``, ``clock_tree.tcl`` and ``clock_balance.tcl``) share
+the procedures ``find_inst``, ``pin_net`` and ``tap_net``, which stand in
+``flow/eab_top/clock_procs.tcl``.
 
 Synthesis
 ~~~~~~~~~
@@ -127,10 +139,12 @@ Pins
 Ports are found by name in the database and spread evenly along their edge
 in the order below, from north to south. Neighbouring pins alternate between
 M4 and M6, so pins on one layer are two spacings apart (0.63 um on the west
-edge, 0.57 um on the east edge). Each pin is 0.4 um long. M4 pins are
-0.064 um wide, and M6 pins are one M6 wire (0.032 um) wide, because the
-kit's deck forbids an M6 width that is an even multiple of the minimum
-(rule M6.W.3).
+edge, 0.57 um on the east edge). Each pin is 0.8 um long, and its outer
+0.4 um lies in a pin access strip that the pin stage keeps free for the top
+level (Kalamazoo-EAB link partition document, section Pins and abstract).
+M4 pins are 0.064 um wide, and M6 pins are one M6 wire (0.032 um) wide,
+because the kit's deck forbids an M6 width that is an even multiple of the
+minimum (rule M6.W.3).
 
 ======  ============================================================================
 Edge    Ports
@@ -263,6 +277,20 @@ diode. Filler cells (FILLER and FILLERxp5) close every gap in the rows
 after detailed routing. They are used in every threshold flavour, because
 a gap takes the implant of the cells in its row. The taps stay in place.
 
+The top level routes globally with the same script and two settings of
+its own. A level may give the procedure ``open_route_stage`` to open the
+database, and the top's opens the slow corner only and leaves the hold of
+the rx data ports to the partition. Where a level names its trunk's
+non-default rule (``trunk_ndr_name``, ``clock_trunk`` in
+``flow/eab_top/backend_settings.tcl``), only the nets with that rule stay
+clock nets for the route. The upper levels of the leaf trees then route
+like signals, and the trunk keeps M6 and M7. The leaf nets are clock nets
+again in the saved database. This is needed because the router puts every
+clock net that reaches no register on the clock layers. With the leaf
+trees' upper levels on M6 and M7 too, M7 overflowed (3,658 overflows on M7
+in a trial), and with the clock layers from M4 the router took the trunk
+down to M5.
+
 Final database and GDS
 ~~~~~~~~~~~~~~~~~~~~~~
 
@@ -281,12 +309,14 @@ Partition views
 ``eab_link_fast.lib`` and ``eab_link_typical.lib`` into
 ``build/eab_link/views/``. The LEF is written with
 ``write_abstract_lef -bloat_occupied_layers``, so the top level routes
-over the partition only on M7 and above. Each Liberty view is written in
-a session of its own with only that corner loaded, because with several
-corners loaded the fast view gets the slow clock-to-output and hides hold
-misses at the top level. The views are written from the functional SDC
-with ``port_drivers`` set to 0 and the source latency set to 0, and each
-view's SDC as read is kept beside it. The view step fails if that SDC
+over the partition only on M7 and above. The view step then opens the pin
+access strips on M4 to M6 and writes each signal pin as its part inside
+its strip. Each Liberty view is written in a session of its own with only
+that corner loaded, because with several corners loaded the fast view gets
+the slow clock-to-output and hides hold misses at the top level. The
+views are written from the functional SDC with ``port_drivers`` set to 0
+and the source latency set to 0, and each view's SDC as read is kept
+beside it. The view step fails if that SDC
 still sets a driving cell.
 
 By default the views come from ``6_final`` with its SPEF. The top level

@@ -251,10 +251,53 @@ The die less four partitions leaves 37,074 - 18,480 = 18,594 um2 for the
 top, 48% with these estimates. The figures measured at each synthesis and
 placement are in the run records.
 
-Synthesis replaced these estimates. The partition is 89.856 x 42.12 um at
-57.1% placed, and the die is 173.718 x 222.48 um with 52.9% at the top,
-from widened shared channels (18 um) and merge strip (24.4 um). The
-Kalamazoo-EAB floorplan document gives the arithmetic.
+Synthesis replaced these estimates, and the outline is now fixed from the
+frozen RTL (below).
+
+Outline at RTL freeze
+~~~~~~~~~~~~~~~~~~~~~
+
+The RTL is frozen (README, section RTL freeze), and the outline of each
+level follows from its synthesized netlist with scan flops. The areas are
+those that the floorplan stage of each level reports.
+
+The partition keeps its height, which the column of four partitions with
+12 um channels fixes, and takes its width from 58%. Its core stops 1.08 um
+short of the east and west edges and 0.54 um short of the north and south
+edges.
+
+.. code-block:: text
+
+   cells with scan flops   12,658 cells, 3,172 flops      2,087.2 um2
+   core at 58%             2,087.2 / 0.58               = 3,598.6 um2
+   core height             42.12 - 2 x 0.54             = 41.04 um
+   core width              3,598.6 / 41.04              = 87.686 um,
+                           rounded up to whole sites    = 87.696 um
+   die width               87.696 + 2 x 1.08            = 89.856 um
+   outline                 89.856 x 42.12 um, 58.0% (2,087.2 / 3,599.0)
+
+The top keeps its height, which the partition column fixes, and takes its
+width from 52% over the core less the four partition footprints. Its core
+stops two sites (0.108 um) short of the east and west edges and a row
+(0.27 um) short of the north and south edges.
+
+.. code-block:: text
+
+   cells with scan flops   35,792 cells, 9,109 flops      5,979.1 um2
+   SRAMs                   16 x 16.72 x 21.6 + 8.36 x 42  6,129.6 um2
+   partitions              4 x 89.856 x 42.12            15,138.9 um2
+   core at 52%             (5,979.1 + 6,129.6) / 0.52
+                           + 15,138.9                   = 38,424.9 um2
+   core height             222.48 - 2 x 0.27            = 221.94 um
+   core width              38,424.9 / 221.94            = 173.132 um
+   die width               173.132 + 2 x 0.108          = 173.348 um,
+                           rounded up to whole sites    = 173.394 um
+   outline                 173.394 x 222.48 um, 52.0%
+                           (12,108.7 / (173.178 x 221.94 - 15,138.9))
+
+Against the floorplan before freeze (173.718 um wide, 51.8%), the merge
+strip is 0.324 um narrower. The Kalamazoo-EAB floorplan document gives the
+regions that make up these widths.
 
 The partitions sit in a column flush with the west edge, u_link0 at the
 north, with 12 um plain channels between them. East of each partition is
@@ -262,9 +305,10 @@ its plane's deskew block: two columns of two macros, the west column
 mirrored (MY) so that both columns' pins face a shared logic channel. The
 merge, egress and credit registers fill a strip on the east edge, with the
 egress pins in bit order. Release and the clock cluster sit between the
-plane 1 and plane 2 blocks. The schedule SRAM is placed rotated in the
-north strip at its east end beside the AXI slave. Partitions route on M1
-to M6 with pins on M4 and M6. The top routes on M1 to M7, with a third of
+plane 1 and plane 2 blocks. The schedule SRAM stands upright at the north
+end of the merge strip, with its pins facing the merge. Partitions route
+on M1 to M6 with pins on M4 and M6, and keep the outer 0.4 um of each pin
+edge free on M4 to M6 for the top's access to the pins. The top routes on M1 to M7, with a third of
 the M7 tracks reserved in evenly spaced vertical bands for the chip's
 cross-port buses. The merge's vertical buses use M5 and M3 over the
 macros. The details are in the Kalamazoo-EAB floorplan document.

@@ -5,8 +5,8 @@ patience = 3
 
 [files]
 synth = "build/eab_top/1_synth.v"
-odb = "build/eab_top/6_final.odb"
-gds = "build/eab_top/6_final.gds"
+odb = "build/eab_top_be/6_final.odb"
+gds = "build/eab_top_be/6_final.gds"
 
 [[mode]]
 name = "func"
@@ -32,6 +32,8 @@ name = "eab_link"
 lef = "build/eab_link/views/eab_link.lef"
 gds = "build/eab_link/6_final.gds"
 lib = { slow = "build/eab_link/views/eab_link_slow.lib", typical = "build/eab_link/views/eab_link_typical.lib", fast = "build/eab_link/views/eab_link_fast.lib" }
+# the partition's own full run (make link-signoff)
+report = "build/eab_link/signoff/report.json"
 
 [[crossing]]
 scheme = "reset"

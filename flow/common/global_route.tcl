@@ -1,12 +1,40 @@
 # Global route
 
 source flow/common/open.tcl
-open_stage propagated
+
+# Open the placed database
+# A level may give its own procedure, open_route_stage, to open it (the
+# top opens one corner and leaves the rx data hold to the partition).
+if {[info commands open_route_stage] ne ""} {
+    open_route_stage
+} else {
+    open_stage propagated
+}
+set block [ord::get_db_block]
+
+# Keep the clock layers to the trunk
+# The router puts every clock net that reaches no register on the clock
+# layers. Where a level names its trunk's non-default rule, only the nets
+# with that rule stay clock nets for this route, so the upper levels of
+# the leaf trees route like signals and the trunk keeps M6 and M7.
+set lowered {}
+if {[info exists trunk_ndr_name]} {
+    foreach net [$block getNets] {
+        if {[$net getSigType] ne "CLOCK"} continue
+        set rule [$net getNonDefaultRule]
+        if {$rule ne "NULL" && [$rule getName] eq $trunk_ndr_name} continue
+        $net setSigType SIGNAL
+        lappend lowered $net
+    }
+    puts "global_route: [llength $lowered] clock nets outside the trunk route as signals"
+}
 
 # Route globally
 # Without -allow_congestion the stage stops on any overflow.
 set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer $global_route_adjustment
-pin_access
+if {![info exists skip_pin_access] || !$skip_pin_access} {
+    pin_access
+}
 global_route -congestion_report_file [report_file congestion.rpt] -verbose
 
 # Repair on the routed parasitics
@@ -31,5 +59,10 @@ global_route -end_incremental -congestion_report_file [report_file congestion_re
 check_placement -verbose
 estimate_parasitics -global_routing
 puts "global_route: setup [format %.1f [sta::time_sta_ui [sta::worst_slack_cmd max]]] ps, hold [format %.1f [sta::time_sta_ui [sta::worst_slack_cmd min]]] ps after repair"
+
+# The leaf trees are clock nets again in the saved database
+foreach net $lowered {
+    $net setSigType CLOCK
+}
 
 save_stage

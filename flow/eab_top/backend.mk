@@ -2,7 +2,7 @@
 
 TOP_BE := build/eab_top_be
 TOP_BE_WORK := $(TOP_BE)/work
-TOP_BE_SETTINGS := flow/common/open.tcl flow/eab_top/settings.tcl flow/eab_top/backend_settings.tcl \
+TOP_BE_SETTINGS := flow/common/open.tcl flow/eab_top/settings.tcl flow/eab_top/backend_settings.tcl flow/eab_top/clock_procs.tcl \
     constraints/eab_top_func.sdc
 
 # Corner views of the macros
@@ -12,6 +12,7 @@ TOP_BE_FAST_LIBS := $(FAST_LIBS) $(PLATFORM_DIR)/lib/NLDM/fakeram7_128x64.lib \
     $(PLATFORM_DIR)/lib/NLDM/fakeram7_256x32.lib $(abspath build/eab_link/views/eab_link_fast.lib)
 
 $(eval $(call content_stamps,eab_top_be))
+$(TOP_BE)/%: override NUM_CORES := $(TOP_THREADS)
 
 # Work folder
 # The common stages read flow/LEVEL/settings.tcl and write to build/LEVEL.
@@ -88,8 +89,8 @@ $(TOP_BE)/4_5_repair_hold.odb: $(call hashes,eab_top_be,$(TOP_BE)/4_4_repair_tim
 	@grep "^repair_timing" $(TOP_BE)/logs/4_5_repair_hold.log
 
 # Routing
-$(TOP_BE)/5_1_global_route.odb: $(call hashes,eab_top_be,$(TOP_BE)/4_5_repair_hold.odb flow/eab_top/global_route.tcl $(TOP_BE_SETTINGS))
-	$(call run_backend,5_1_global_route,flow/eab_top/global_route.tcl,$(TOP_BE)/4_5_repair_hold.odb)
+$(TOP_BE)/5_1_global_route.odb: $(call hashes,eab_top_be,$(TOP_BE)/4_5_repair_hold.odb flow/common/global_route.tcl $(TOP_BE_SETTINGS))
+	$(call run_backend,5_1_global_route,flow/common/global_route.tcl,$(TOP_BE)/4_5_repair_hold.odb)
 	@grep "^global_route" $(TOP_BE)/logs/5_1_global_route.log
 
 $(TOP_BE)/5_2_antenna.odb: $(call hashes,eab_top_be,$(TOP_BE)/5_1_global_route.odb flow/common/antenna.tcl $(TOP_BE_SETTINGS))

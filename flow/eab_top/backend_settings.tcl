@@ -22,10 +22,12 @@ set clock_root_buffer BUFx12_ASAP7_75t_L
 set link_clock_insertion_range {slow {167.9 207.1} fast {96.7 125.3}}
 
 # Clock nets that do not reach a register directly go on M6 and M7, which
-# puts the trunk on M7 where the reservation leaves tracks. It also puts
-# the upper levels of every leaf tree there, and M7 then overflows in
-# global routing, while from M4 the trunk falls to M5.
+# puts the trunk on M7 where the reservation leaves tracks. The global
+# route keeps that to the nets with the trunk's rule and routes the upper
+# levels of the leaf trees as signals: with them on M6 and M7 too, M7
+# overflowed, and from M4 the router took the trunk down to M5.
 set min_clock_layer M6
+set trunk_ndr_name clock_trunk
 
 # Timing repair, in ps
 set setup_slack_margin 20
@@ -66,4 +68,11 @@ proc open_corner {corner} {
     set_dont_use $::dont_use_cells
     set_wire_rc -clock -layer $::clock_wire_layer
     set_propagated_clock [all_clocks]
+}
+
+# Open the global route at the slow corner
+# Fast-corner hold is repaired in a session of its own.
+proc open_route_stage {} {
+    open_corner slow
+    skip_hold_repair
 }

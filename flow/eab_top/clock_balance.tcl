@@ -1,21 +1,9 @@
 # eab_top clock balance
 
+set stage clock_balance
 source flow/common/open.tcl
 open_stage
-
-set block [ord::get_db_block]
-
-proc find_inst {name} {
-    set inst [$::block findInst $name]
-    if {$inst eq "NULL"} {
-        error "clock_balance: no instance $name"
-    }
-    return $inst
-}
-
-proc pin_net {inst pin} {
-    return [[[find_inst $inst] findITerm $pin] getNet]
-}
+source [file join [file dirname [info script]] clock_procs.tcl]
 
 proc driver_inst {net} {
     foreach term [$net getITerms] {
@@ -28,10 +16,6 @@ proc driver_inst {net} {
 
 proc is_register_clock {term} {
     return [expr {[[$term getMTerm] getName] eq "CLK" && [string match SDFH* [[[$term getInst] getMaster] getName]]}]
-}
-
-proc tap_net {pattern} {
-    return [[[find_inst [get_full_name [lindex [get_cells $pattern] 0]]] findITerm Y] getNet]
 }
 
 # Find the roots of the leaf trees
@@ -71,8 +55,8 @@ proc leaf_nets {root} {
 }
 
 # Hang each SRAM on the nearest leaf of its region
-# The banks of a plane are in its deskew region, and the schedule SRAM is
-# in the north strip.
+# The banks of a plane are in its deskew region, and the schedule SRAM has
+# its clock pin in the north strip.
 foreach inst [$block getInsts] {
     if {![string match fakeram7_* [[$inst getMaster] getName]]} continue
     set name [$inst getName]

@@ -261,12 +261,10 @@ set gap_low [expr {[ord::dbu_to_microns $plane2_north] + $macro_halo}]
 set gap_high [expr {[ord::dbu_to_microns $plane1_south] - $macro_halo}]
 fix_group u_release.* [expr {[ord::dbu_to_microns $west_edge] + 1}] $gap_low [expr {[ord::dbu_to_microns $east_edge] - 1}] $gap_high
 
-# Fix the registers in the north strip
-# The configuration registers stand on both sides of the clk_core pin,
-# mostly over the top partition, and share the east part with the AXI
-# slave.
-set strip_low [expr {$die_height - $north_strip + $macro_halo}]
-fix_group u_regs.* [expr {$pin_microns - [lindex $registers_strip 0]}] $strip_low \
-    [expr {$pin_microns + [lindex $registers_strip 1]}] [expr {$die_height - 2 * $row_microns}]
+# The configuration registers are left to the placer
+# Fixed every other row of the north strip, over the top partition, their
+# logic overflowed the strip's horizontal tracks in global routing, since
+# only M7 crosses the partition. Placed by timing and wire length, they
+# stay in the north strip and beside it, and route without overflow.
 
 save_stage

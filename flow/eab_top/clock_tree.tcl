@@ -1,25 +1,9 @@
 # eab_top clock trees
 
+set stage clock_tree
 source flow/common/open.tcl
 open_stage
-
-set block [ord::get_db_block]
-
-proc find_inst {name} {
-    set inst [$::block findInst $name]
-    if {$inst eq "NULL"} {
-        error "clock_tree: no instance $name"
-    }
-    return $inst
-}
-
-proc pin_net {inst pin} {
-    return [[[find_inst $inst] findITerm $pin] getNet]
-}
-
-proc tap_net {pattern} {
-    return [[[find_inst [get_full_name [lindex [get_cells $pattern] 0]]] findITerm Y] getNet]
-}
+source [file join [file dirname [info script]] clock_procs.tcl]
 
 # Find the roots of the leaf trees
 set regions [dict create \

@@ -1,25 +1,12 @@
 # eab_top clock trunk
 
+set stage clock_trunk
 source flow/common/open.tcl
 open_stage
-
-set block [ord::get_db_block]
-set dbu [$block getDbUnitsPerMicron]
+source [file join [file dirname [info script]] clock_procs.tcl]
 
 proc um {value} {
     return [format %.3f [expr {double($value) / $::dbu}]]
-}
-
-proc find_inst {name} {
-    set inst [$::block findInst $name]
-    if {$inst eq "NULL"} {
-        error "clock_trunk: no instance $name"
-    }
-    return $inst
-}
-
-proc pin_net {inst pin} {
-    return [[[find_inst $inst] findITerm $pin] getNet]
 }
 
 # Find the cluster between the plane 1 and plane 2 banks
@@ -211,11 +198,11 @@ foreach {layer width spacing} $trunk_rule {
     lappend widths $layer $width
     lappend spacings $layer $spacing
 }
-create_ndr -name clock_trunk -width $widths -spacing $spacings
+create_ndr -name $trunk_ndr_name -width $widths -spacing $spacings
 foreach net [concat $trunk_nets $branch_nets] {
-    assign_ndr -ndr clock_trunk -net [$net getName]
+    assign_ndr -ndr $trunk_ndr_name -net [$net getName]
 }
-puts "clock_trunk: clock_trunk rule on [expr {[llength $trunk_nets] + [llength $branch_nets]}] nets"
+puts "clock_trunk: $trunk_ndr_name rule on [expr {[llength $trunk_nets] + [llength $branch_nets]}] nets"
 
 # Legalize and fix the trunk
 set_placement_padding -global -left 1 -right 1

@@ -28,6 +28,12 @@ $(TOP)/%.odb $(TOP)/reports/%.txt ci-top: private SLOW_LIBS += $(TOP_MACRO_SLOW_
 
 $(eval $(call content_stamps,eab_top))
 
+# Thread count
+# The top's stages run on eight threads. A stage repeats exactly only at
+# the same count, so it is fixed here rather than taken from NUM_CORES.
+TOP_THREADS := 8
+$(TOP)/%: override NUM_CORES := $(TOP_THREADS)
+
 .PHONY: top-synth top-floorplan top-place top-report top-early ci-top top-test-checks top-image
 
 top-synth: $(TOP)/1_synth.v

@@ -114,14 +114,17 @@ foreach plane {0 1 2 3} {
 }
 
 # Place the schedule SRAM
-# Turned on its side, it lies in the north strip at the east end, with its
-# pins facing south towards the merge.
+# It stands upright at the north end of the merge strip, beside the plane 0
+# east bank column, mirrored so that its pins face east into the merge.
+# Turned on its side in the north strip, its pins lay along its south edge,
+# and the router found no access point on rd_out[0], which sits against
+# the end of an M4 supply rail of the macro (DRT-0073): the kit's SRAM
+# views are reached along M4 from their pin edge.
 set schedule [lindex $schedules 0]
 set schedule_master [$schedule getMaster]
-set turned_width [ord::dbu_to_microns [$schedule_master getHeight]]
-set turned_height [ord::dbu_to_microns [$schedule_master getWidth]]
-place $schedule [expr {$die_width - $schedule_margin - $turned_width}] \
-    [expr {$die_height - $schedule_margin - $turned_height}] R90
+set schedule_height [ord::dbu_to_microns [$schedule_master getHeight]]
+place $schedule [expr {$east_x + $bank_width + 2 * $macro_halo}] \
+    [expr {$die_height - $schedule_margin - $schedule_height}] MY
 
 # Keep cells off the macro edges
 # The rows are cut to the same keep-out at the taps, and the blockage makes

@@ -54,16 +54,11 @@ add_pdn_connect -grid core -layers {M5 M6}
 add_pdn_connect -grid core -layers {M6 M7} -cut_pitch [list $via_cut_pitch_m7 $via_cut_pitch_m7]
 
 # Reach the macros
-# The banks have their supply on M4 under the M5 straps. The schedule SRAM
-# is turned, so its M4 supply runs with M5, and it gets M6 straps of its
-# own across it. The partitions have theirs on M6 under the M7 straps.
+# The SRAMs have their supply on M4 under the M5 straps. The partitions
+# have theirs on M6 under the M7 straps.
 set halo [list $macro_halo $macro_halo $macro_halo $macro_halo]
-define_pdn_grid -name bank -voltage_domains CORE -macro -orient {R0 MY} -cells fakeram7_128x64 -halo $halo
-add_pdn_connect -grid bank -layers {M4 M5}
-define_pdn_grid -name schedule -voltage_domains CORE -macro -orient {R90} -cells fakeram7_256x32 -halo $halo
-add_pdn_stripe -grid schedule -layer M6 -width 0.288 -spacing 0.096 -pitch 1.6 -offset 0.4
-add_pdn_connect -grid schedule -layers {M4 M6}
-add_pdn_connect -grid schedule -layers {M6 M7} -cut_pitch [list $via_cut_pitch_m7 $via_cut_pitch_m7]
+define_pdn_grid -name sram -voltage_domains CORE -macro -orient {R0 MY} -cells {fakeram7_128x64 fakeram7_256x32} -halo $halo
+add_pdn_connect -grid sram -layers {M4 M5}
 define_pdn_grid -name partition -voltage_domains CORE -macro -cells eab_link -halo $halo
 add_pdn_connect -grid partition -layers {M6 M7} -cut_pitch [list $via_cut_pitch_m7 $via_cut_pitch_m7]
 pdngen

@@ -30,13 +30,13 @@ set plan_column {3.0 12.0}
 
 # Macros
 # Partitions stand upright. In each plane the west bank column is mirrored
-# so that both columns face the shared channel, and the schedule SRAM lies
-# on its side in the north strip.
+# so that both columns face the shared channel, and the schedule SRAM stands
+# mirrored at the north end of the merge strip.
 set plan_macros {
     u_link* R0
     u_deskew*g_bank*[01]* MY
     u_deskew*g_bank*[23]* R0
-    u_schedule* R90
+    u_schedule* MY
 }
 
 # Keep-outs
@@ -63,27 +63,31 @@ set plan_keepouts {
     {place 132.076 27.100 149.796 49.700}
     {place 97.356 5.500 115.076 28.100}
     {place 132.076 5.500 149.796 28.100}
-    {place 130.718 213.120 173.718 222.480}
+    {place 149.796 179.404 159.156 222.404}
     {place 0.000 156.552 97.356 168.384}
     {place 0.000 102.600 97.356 114.432}
     {place 0.000 48.648 97.356 60.480}
-    {M7 7.792 0 13.616 222.480}
-    {M7 25.136 0 30.960 222.480}
-    {M7 42.544 0 48.368 222.480}
-    {M7 59.888 0 65.712 222.480}
-    {M7 77.296 0 83.120 222.480}
-    {M7 94.640 0 100.464 222.480}
+    {M7 7.984 0 13.808 222.480}
+    {M7 25.328 0 31.152 222.480}
+    {M7 42.672 0 48.496 222.480}
+    {M7 60.016 0 65.840 222.480}
+    {M7 77.360 0 83.184 222.480}
+    {M7 94.704 0 100.528 222.480}
     {M7 111.984 0 117.808 222.480}
-    {M7 129.392 0 135.216 222.480}
-    {M7 146.736 0 152.560 222.480}
-    {M7 164.144 0 169.968 222.480}
+    {M7 129.328 0 135.152 222.480}
+    {M7 146.672 0 152.496 222.480}
+    {M7 164.016 0 169.840 222.480}
 }
 
 # Placed groups
-# The root mux, the clk_cfg divider and the configuration registers stand
-# in the north strip beside the clk_core pin. The nine regional gates with
-# their enable registers, and the release registers, stand in the gap
-# between the plane 1 and plane 2 blocks.
+# The root mux and the clk_cfg divider stand in the north strip beside the
+# clk_core pin. The configuration registers, with their event counters,
+# are placed by the placer in the north strip and the plane 0 block, north
+# of the plane 1 block: fixed in the strip over the top partition, their
+# logic overflowed its horizontal tracks. The event capture registers
+# (event_seen) stand where their events arrive and are not held here. The
+# nine regional gates with their enable registers, and the release
+# registers, stand in the gap between the plane 1 and plane 2 blocks.
 set plan_places {
     {u_clocks.u_core_mux.* 76.859 210.504 96.859 222.480}
     {u_clocks.cfg_divider* 76.859 210.504 96.859 222.480}
@@ -92,7 +96,8 @@ set plan_places {
     {u_clocks.u_gate_*.u_icg 97.356 103.652 149.796 113.404}
     {u_clocks.*_gate_enable* 97.356 103.652 149.796 113.404}
     {u_release.* 97.356 103.652 149.796 113.404}
-    {u_regs.* 3.000 211.004 126.859 222.480}
+    {u_regs.counter* 3.000 157.604 173.394 222.480}
+    {u_regs.access* 3.000 157.604 173.394 222.480}
 }
 
 # Reserved tracks

@@ -12,13 +12,17 @@ set setup_unchecked [dict create $shift_sdc "OpenSTA stops the clock at the regi
 
 # Floorplan
 # Widths from the west and heights from the north, in um. The die is
-# rounded to whole sites and rows when it is made.
+# rounded to whole sites and rows when it is made. The merge strip takes
+# the die to the outline frozen with the RTL: 52% top utilization with the
+# synthesized cells (5,979.1 um2 with scan flops) and SRAMs (6,129.6 um2),
+# which is 173.394 x 222.48 um (specification, section Outline at RTL
+# freeze).
 set utilization 0.52
 set site asap7sc7p5t
 set rx_pin_strip 3.0
 set link_to_deskew 5.0
 set shared_channel 18.0
-set merge_strip 24.4
+set merge_strip 24.08
 set north_strip 12.0
 set link_channel 12.0
 set partition_pin_layers {M4 M6}
@@ -26,7 +30,7 @@ set south_strip 6.0
 
 # Keep-outs
 set macro_halo 0.5
-set schedule_margin 0.5
+set schedule_margin 0.6
 
 # M7 reservation for the cross-port buses
 # Each band is a whole number of tracks, rounded up so that the bands
@@ -70,11 +74,6 @@ set repair_held_ports {scan_en test_mode}
 # plane 1 and plane 2 blocks.
 set regional_gates 9
 set cluster_pitch 3.24
-
-# Configuration registers
-# Their 700 flops are fixed every other row of the north strip, from 80 um
-# west to 40 um east of the clk_core pin.
-set registers_strip {80.0 40.0}
 
 # Routing
 set min_routing_layer M2
