@@ -32,10 +32,12 @@ if {[info exists trunk_ndr_name]} {
 # Route globally
 # Without -allow_congestion the stage stops on any overflow.
 set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer $global_route_adjustment
-if {![info exists skip_pin_access] || !$skip_pin_access} {
-    pin_access
+pin_access
+set iterations {}
+if {[info exists global_route_iterations]} {
+    set iterations [list -congestion_iterations $global_route_iterations]
 }
-global_route -congestion_report_file [report_file congestion.rpt] -verbose
+global_route {*}$iterations -congestion_report_file [report_file congestion.rpt] -verbose
 
 # Repair on the routed parasitics
 estimate_parasitics -global_routing

@@ -34,7 +34,12 @@ set setup_slack_margin 20
 set hold_slack_margin 15
 
 # Routing
+# The router takes the non-default rule off congested clock nets only
+# between rounds of iterations. At the top the last overflow sits on the
+# partition branches, and 15 iterations a round reached none where 50 had
+# not after three rounds.
 set global_route_adjustment 0.25
+set global_route_iterations 15
 
 # Fill
 set fill_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
