@@ -12,21 +12,29 @@ if {[info commands open_route_stage] ne ""} {
 }
 set block [ord::get_db_block]
 
-# Keep the clock layers to the trunk
+# Keep the clock layers and the wide rule to the trunk
 # The router puts every clock net that reaches no register on the clock
 # layers. Where a level names its trunk's non-default rule, only the nets
 # with that rule stay clock nets for this route, so the upper levels of
-# the leaf trees route like signals and the trunk keeps M6 and M7.
+# the leaf trees route like signals and the trunk keeps M6 and M7. The
+# tree builder's own rule on the leaf trees' roots is dropped: the router
+# charged such a net up to 200 tracks in a tile of 21, and after timing
+# repair the incremental route stopped on that congestion (GRT-0232).
 set lowered {}
 if {[info exists trunk_ndr_name]} {
+    set unruled 0
     foreach net [$block getNets] {
         if {[$net getSigType] ne "CLOCK"} continue
         set rule [$net getNonDefaultRule]
         if {$rule ne "NULL" && [$rule getName] eq $trunk_ndr_name} continue
+        if {$rule ne "NULL"} {
+            $net setNonDefaultRule NULL
+            incr unruled
+        }
         $net setSigType SIGNAL
         lappend lowered $net
     }
-    puts "global_route: [llength $lowered] clock nets outside the trunk route as signals"
+    puts "global_route: [llength $lowered] clock nets outside the trunk route as signals, $unruled of them without the tree's rule"
 }
 
 # Route globally
