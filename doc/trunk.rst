@@ -36,9 +36,11 @@ the cluster. From the first buffer the trunk runs down the middle of the
 shared channels at x = 123.576 um, which lies between the reserved M7
 bands at 117.808 and 129.392 um. The trunk nets and the partition branches
 carry the non-default rule ``clock_trunk``, twice the width and spacing of
-M6 and M7 (0.064 um each). Clock nets that drive no register directly are
-routed on M6 and M7 (``min_clock_layer`` in ``flow/eab_top/backend_settings.tcl``),
-so the vertical trunk can take only M7.
+M6 and M7 (0.064 um each). In global routing only the nets with that rule
+are clock nets, routed on M6 and M7 (``min_clock_layer`` and
+``trunk_ndr_name`` in ``flow/eab_top/backend_settings.tcl``), so the
+vertical trunk can take only M7, while the leaf trees route as signals
+without the tree builder's own rule.
 
 ===========================  ===================  ============  =====================================
 Cell                         Master               x, y (um)     Drives
@@ -174,17 +176,11 @@ which gain that much hold margin and lose as much setup margin.
 Known limits
 ------------
 
-* The routed figures are not in yet. Detailed routing stops in
-  ``pin_access`` on two pins of the placement, ``u_link0/core_rst_n`` (M4)
-  and ``rd_out[0]`` of the schedule SRAM, which have no access point. The
-  same two pins fail on the placed database before any clock stage.
-* Global routing does not converge. Before the extra iterations it has
-  10,117 overflows, of which the placement alone brings 4,301 and the M6
-  and M7 layer range for clock nets 3,658 on M7. On those routes the trunk
-  is on M7 (59.9 of 96.3 um above the middle buffer, 54.7 of 57.0 um below
-  it), and clk_core setup slack is +10.9 ps. With the clock nets from M4
-  the overflow is 5,789, none on M7, but the trunk takes M5. The eab_top
-  routing record gives the details.
+* The router takes the wide rule off congested clock nets between rounds
+  of its extra iterations. On the routed top, five of the eight partition
+  branch nets (both stages of planes 1 and 2, the second of plane 0) and
+  ``clk_free`` lost it; the trunk from the root to the cluster kept it.
+  The eab_top routing record gives the details.
 * Hold on the rx data ports, about 90 ps short at the partition pins, is
   left out of repair (``hold_repair_skipped``), because the buffers would
   not fit in the 3 um pin strip. The input budget counts from the ideal

@@ -385,6 +385,27 @@ eg_valid reset edge and the settle checks failed during development on
 faults of the testbench itself, and the sweep's SLVERR check failed on the
 earlier RTL as above.
 
+Coverage
+--------
+
+Line and branch coverage is judged by ``signoff run --only coverage`` over
+all twelve runs together, and CI runs it on both levels with the other
+function checks. At commit 8886b7b, before the RTL freeze and with the RTL
+that is frozen, it gave:
+
+=======  ==================  ==================  ==================================================
+Level    Lines               Branches            Not reached
+=======  ==================  ==================  ==================================================
+eab_top  817 of 819, 99.8%   351 of 355, 98.9%   the lock window's last distance in link_lock (one
+                                                 branch), and three arms of the AXI slave's next
+                                                 state on a write or read that meets an error
+eab_link 99.2% of lines      98.7% of branches   from the partition's own sign-off run
+=======  ==================  ==================  ==================================================
+
+No exclusion is used. The eab_link figures are those of its full sign-off
+run on commit 22b612e, which runs the same bench with the partition tested
+where it stands.
+
 Surviving mutants
 -----------------
 

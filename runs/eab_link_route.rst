@@ -127,3 +127,41 @@ Not checked. The DRC deck ran on 36 of the die's 45 windows, and no other
 seed was drawn. The bench never toggles scan_clk, so shift is covered by
 timing alone. Flat timing of the partition inside the top level has not
 been run.
+
+Pin access strips
+-----------------
+
+The top's router found no access point on any M4 pin of the partition
+(eab_top routing record). The fourth run keeps the outer 0.4 um of each
+pin edge free for the top: the pins are 0.8 um long, the pin stage blocks
+the strips on M4, M5 and M6 except for the pins on their own layer, and
+the abstract opens the strips on those layers. The partition joins its
+pins over their inner 0.4 um. The pin stage reports the blockages:
+
+.. code-block:: text
+
+   pins: 130 west, 145 east
+   pins: 281 routing blockages keep the pin access strips on M4 M5 M6
+
+The full sign-off run on commit 22b612e gives SIGNOFF PASS:
+
+==============================  ===========  ===========
+Figure                          Third        Fourth
+==============================  ===========  ===========
+clk_core setup slack, slow      +58.6 ps     +70.2 ps
+rx_clk setup slack, slow        +205.8 ps    +329.0 ps
+Hold slack, sign-off            +5.5 ps      +7.4 ps
+Router violations               0            0
+Sign-off DRC violations         0            0
+Cells (taps, fill aside)        14,483       14,442
+Cell area                       2,304.5 um2  2,299.7 um2
+Static IR drop                  0.22%        0.28%
+Clock skew, sign-off            not read     79.6 ps
+==============================  ===========  ===========
+
+The setup and hold figures of the fourth run are sign-off's own; the
+flow's report on the extracted layout gives +70.2 ps and +12.0 ps (rx_clk,
+fast). A second build of the same scripts, after a change to the
+global-route stage that leaves the partition untouched, gave a different
+6_final.odb but the same Liberty views, and its sign-off run gave the same
+figures.

@@ -215,4 +215,53 @@ run at the top from this placement, and the fixed register groups have not
 been judged against the clock plan's skew targets. Setup in shift mode is
 judged only by the early sign-off.
 
+Free registers, upright schedule SRAM and the frozen outline
+-------------------------------------------------------------
+
+A global route of the run J placement with its full extra iterations
+left 233 overflows, every one of them in the north strip over partition
+0 (x = 40 to 100 um, y = 200 to 222 um). Over the partition only M7
+crosses, so all of the fixed registers' logic had to run along the
+strip's horizontal tracks. Run K leaves the configuration registers to
+the placer and keeps the release group fixed. The registers settle in the
+north strip and the plane 0 block, and two event capture registers
+(``u_regs.event_seen[16]`` and ``[19]``) stand beside partitions 2 and 1,
+where their events arrive.
+
+Detailed routing then showed that the schedule SRAM, turned on its side,
+cannot be reached: its pins lie along its south edge and ``rd_out[0]`` sits
+24 nm from the end of one of the macro's own M4 VSS rails.
+
+.. code-block:: text
+
+   [ERROR DRT-0073] No access point for u_schedule.u_sram.u_macro/rd_out[0] (fakeram7_256x32).
+
+Moving the macro off the east edge's M5 strap, or onto the M4 and M5
+tracks, did not help. Run L stands the SRAM upright and mirrored at the
+north end of the merge strip, pins facing east, and narrows the merge
+strip from 24.4 to 24.08 um, which gives the outline of the frozen
+netlist at 52% (173.394 x 222.48 um). It also uses the partition abstract
+with open pin access strips (eab_link routing record).
+
+=============================  ==============  ==============  ==============
+Figure                         J: fixed regs   K: free regs    L: final
+=============================  ==============  ==============  ==============
+Die (um)                       173.718         173.718         173.394
+Schedule SRAM                  R90, north      R90, north      MY, merge strip
+clk_core worst setup slack     +104.7 ps       +76.8 ps        -18.7 ps
+clk_core TNS                   0               0               -35.5 ps
+clk_cfg worst setup slack      +525.8 ps       +544.5 ps       +480.7 ps
+Worst hold slack               +40.2 ps        +39.7 ps        +39.5 ps
+Global route overflow          241             0               0
+Global wire length             488,193 um      not read        440,476 um
+Cells                          35,849          36,174          35,995
+=============================  ==============  ==============  ==============
+
+The worst path of run L runs from ``u_planes.u_plane0.plane_locked`` to
+``u_release.counted[0]``, across some 80 um from partition 0's lock
+synchronizer to release in the cluster gap (3 failing endpoints, inside
+the placed target of -44 ps). ``make ci-top`` passes on run L, with the
+plan check's groups for the registers (``u_regs.counter*`` and
+``u_regs.access*``) north of the plane 1 block.
+
 .. image:: eab_top_place.png

@@ -1,110 +1,98 @@
 eab_top routing
 ===============
 
-The top did not get past global routing. Both trials started from the
-repaired clock tree on the placement of commit e26f2e0
-(``build/eab_top_be/4_5_repair_hold.odb``), at the slow corner, with the
-partition abstract and the typical-only SRAM views, so every figure is an
+The first routes of the top stopped in pin access and then in global
+routing. Both causes were found on the placement of commit e26f2e0 and
+fixed in the floorplan, the partition and the global-route stage; the
+route of commit 17da0fb (run L) then went through. Every figure rests on
+the partition abstract and the typical-only SRAM views, so it is an
 estimate.
 
 Pin access
 ----------
 
-Global routing first ran ``pin_access``, which stopped on two macro pins:
+``pin_access`` stopped on one pin of each of two macros:
 
 .. code-block:: text
 
    [ERROR DRT-0073] No access point for u_schedule.u_sram.u_macro/rd_out[0] (fakeram7_256x32).
    [ERROR DRT-0073] No access point for u_link0/core_rst_n (eab_link).
 
-The same two errors come from ``pin_access`` on the placed database as it
-leaves the placement stage, before any clock stage has touched it, and
-they also came on the placement of commit 6f48944. ``core_rst_n`` is an M4
-pin of the partition, and only partition 0's is reported, so its offset
-from the M4 tracks is the first suspect. ``rd_out[0]`` is the corner pin of the
-turned schedule SRAM. Detailed routing runs ``pin_access`` too, so it
-cannot start until the floorplan gives both pins an access point. The
-top's global-route stage leaves ``pin_access`` out, so that it can still
-be judged.
+The router reports only the first failing pin of each macro class, in the
+order of the LEF, so these were trials in scratch copies of the placed
+database and of the abstract, each read back through the floorplan:
+
+===================================================  ==============================================
+Trial                                                core_rst_n
+===================================================  ==============================================
+partition moved by one pin pitch (0.192 um)          fails
+obstruction cut one pitch round every pin            fails
+every obstruction and the power grid removed          fails
+M4 pins narrowed to 0.024 um, on their tracks         fails
+core_rst_n swapped with lnk_first or scan_clk         fails, at its new place
+lnk_first moved ahead of core_rst_n in the LEF        lnk_first fails instead
+M5 obstruction removed from the abstract              passes
+===================================================  ==============================================
+
+The router reaches a partition pin only with a via up from it (M4 to M5,
+M6 to M7), never along the pin's own layer, and the abstract covered M5
+over every M4 pin. The partition now keeps the outer 0.4 um of each pin
+edge free on M4 to M6 and its pins are 0.8 um long; the abstract opens
+that strip and writes each pin as its outer part (eab_link routing
+record). The SRAM views, whose obstructions stop at M4, are reached the
+same way, by a via to M5 inside the macro's outline. Turned on its side,
+the schedule SRAM has every pin on its south edge, and ``rd_out[0]`` sits
+24 nm from the end of one of the macro's own M4 VSS rails, so no via fits
+on it. Moving the macro clear of the east edge's M5 straps, or onto the M4
+and M5 tracks, changed nothing. The SRAM now stands upright and mirrored at
+the north end of the merge strip (eab_top placement record, run L).
 
 Global route
 ------------
 
-Without ``pin_access``, global routing did not converge. After 50 extra
-iterations it began to take the non-default rules off clock nets one at a
-time, and started the 50 iterations again after each:
+With every clock net that drives no register on M6 and M7, the upper
+levels of the leaf trees filled M7 (3,658 of 10,117 overflows before the
+extra iterations on the run J placement). The stage now keeps the clock
+layers, and the wide rule, to the nets with the trunk's rule
+(``clock_trunk``) and routes the leaf trees as signals. Its first run on
+run L still did not converge: after 50 extra iterations the router took
+the rule off congested clock nets one at a time and started again, and
+three rounds took 25 minutes. It had put the tree builder's own
+double-spaced rule on the leaf trees' roots at up to 200 tracks in a tile
+of 21:
 
 .. code-block:: text
 
-   [INFO GRT-0101] Running extra iterations to remove overflow.
-   [INFO GRT-0102] Start extra iteration 50/50
-   [WARNING GRT-0273] Disabled NDR (to reduce congestion) for net: clknet_0_clk_north_tap_net4476
-   [WARNING GRT-0273] Disabled NDR (to reduce congestion) for net: clk_link0_branch1_net4482
+   violation type: Vertical congestion
+   	srcs: net:clknet_0_clk_north_tap_net4460
+   	comment: capacity:21 usage:200 overflow:179
 
-The run was stopped after 17 minutes, in its third round. A second trial
-with the clock nets allowed from M4 (``-clock M4-M7``, as the placement
-stage sets) behaved the same way and was stopped too. Routes without the
-extra iterations (``-congestion_iterations 0 -allow_congestion``) show how
-much each part adds:
+With 15 extra iterations a round the route reached no overflow, but the
+incremental route after timing repair then stopped:
 
-=================================  ==========  ==========  ==========  ==============
-Database and clock layers          Overflow    On M7       On M6       Trunk layer
-=================================  ==========  ==========  ==========  ==============
-placed, M4 to M7                   4,301       0           348
-with the tree, M4 to M7            5,789       0           945         M5
-with the tree, M6 to M7            10,117      3,658       1,377       M7
-=================================  ==========  ==========  ==========  ==============
+.. code-block:: text
 
-The last one in full:
+   [ERROR GRT-0232] Routing congestion too high. Check the congestion heatmap in the GUI.
+
+The stage now also drops the tree builder's rule from the 67 leaf roots
+that carry it. It then converged in one round of 15 iterations (97 in
+all, 7.6 minutes on eight threads), after the router had taken the trunk
+rule off six nets: five of the eight partition branch nets (both stages
+of planes 1 and 2, and the second of plane 0) and ``clk_free``. The trunk nets from the
+root to the cluster keep it.
 
 .. code-block:: text
 
    Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
-   M2              441622        131761           29.84%             8 /  0 / 2837
-   M3              604273        230321           38.12%             1 /  3 / 293
-   M4              460737         94094           20.42%             6 /  0 / 1665
-   M5              509447        126972           24.92%             0 /  3 / 287
-   M6              378409         89594           23.68%             5 /  2 / 1377
-   M7              230505         33035           14.33%             1 /  4 / 3658
-   Total          2624993        705777           26.89%            21 / 12 / 10117
+   M2              436791        139097           31.85%             0 /  0 /  0
+   M3              594194        239209           40.26%             0 /  0 /  0
+   M4              455865         82928           18.19%             0 /  0 /  0
+   M5              504779        135010           26.75%             0 /  0 /  0
+   M6              378752         73750           19.47%             0 /  0 /  0
+   M7              218502         25943           11.87%             0 /  0 /  0
+   Total          2588883        695937           26.88%             0 /  0 /  0
 
-The placement overflows on its own, mostly vertically in the bank columns
-and shared channels at mid-height and in the merge strip, where the
-merge's vertical buses cross, and horizontally in the north strip above
-partition 0. Its own placement stage reported 241 overflows after the
-extra iterations. The tree and the repair add 8,645 cells to the 35,849
-placed: 1,881 tree buffers and dummy loads, 99 trunk, tap and delay
-buffers, and 6,665 hold buffers. Sending every clock net that drives no
-register to M6 and M7 puts the trunk on M7 but also the upper levels of
-every leaf tree, which overloads what the reservation and the straps leave
-of M7. With the clock nets from M4 the trunk falls to M5. This global
-router has no layer range for single nets, so the trunk needs to reach M7
-another way, for example routed ahead of the rest and kept, before the top
-can route with its trunk where the plan puts it.
-
-With the clock nets on M6 and M7, the upper trunk net
-(``clk_trunk_middle_net``) has 59.9 of its 96.3 um on M7 and the rest on M6,
-the lower one (``clk_cluster_net``) 54.7 of 57.0 um on M7. Timing on those
-global routes:
-
-=============================  ================  ==================
-Figure, slow corner            Placement         Global route, no
-                               estimate          extra iterations
-=============================  ================  ==================
-clk_core worst setup slack     +55.6 ps          +10.9 ps
-Worst hold slack               -88.9 ps (rx)     -88.5 ps (rx)
-Global route overflow                            10,117
-=============================  ================  ==================
-
-The M7 reservation is in the placed database as ten routing blockages on
-M7, each 5.824 um wide over the full die height, from x = 7.792 to 169.968
-um.
-
-Not run
--------
-
-Antenna repair, detailed routing, fill, the final database, its
-parasitics and the GDS were not run, so there is no routed picture and no
-DRC count. The rules for them are in ``flow/eab_top/backend.mk``
-(``make top-route`` and ``make top-final``) and have not been exercised on
-the top. Fast-corner timing on global routes was not read.
+On the global routes the slow corner read -201.7 ps of setup and -17.5 ps
+of hold. Repair added 64 buffers for slew, 11 for setup and 31 for hold,
+and left +20.1 ps of setup and +13.3 ps of hold at the slow corner.
+Fast-corner hold is not read in this stage.

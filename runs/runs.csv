@@ -25,3 +25,7 @@ eab_top,clock_tree,top_cts_two_corner_repair,uncommitted,34.7,,,,-195.8,,,,,
 eab_top,clock_tree,top_cts_final,uncommitted,55.6,0,678.7,0,-88.9,,6869.6,44494,55.3,
 eab_top,global_route,top_grt_no_iterations,uncommitted,10.9,,,,-88.5,10117,6869.6,44494,55.3,
 eab_top,global_route,top_grt_clock_from_m4,uncommitted,11.7,,,,-88.5,5789,6869.6,44494,55.3,
+eab_top,placement,top_place_free_registers,uncommitted,76.8,0,486.9,0,39.7,0,,36174,,
+eab_link,final,link_route4,22b612e,70.2,0,329.0,0,7.4,0,2299.7,14442,64.3,0
+eab_top,placement,top_place_final,310b056,-18.7,-35.5,480.7,0,39.5,0,,35995,,
+eab_top,global_route,top_grt_final,17da0fb,20.1,,,,13.3,0,,,,

@@ -114,7 +114,7 @@ signoff:
 	@$(CHECKS_MAKE) -n top-final > /dev/null 2>&1 || { echo "signoff: make has no target top-final for the top's GDS"; exit 1; }
 	$(CHECKS_MAKE) top-final
 	@failed=""; \
-	signoff run signoff/eab_link.toml || failed="$$failed eab_link"; \
+	signoff run signoff/eab_link.toml --out build/eab_link/signoff || failed="$$failed eab_link"; \
 	signoff run signoff/eab_top.toml || failed="$$failed eab_top"; \
 	$(CHECKS_MAKE) checks CHECKS_PENDING=signoff/pending || failed="$$failed checks"; \
 	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
