@@ -245,76 +245,62 @@ checks_tight_clock.sdc         flat_timing   200 ps more setup uncertainty on cl
 Results on the present databases
 --------------------------------
 
-The partition's figures are from its third routed run (the run record
-``eab_link routing and sign-off``), ``build/eab_link/6_final.odb`` with
-its netlist and SPEF, whose sign-off run ended with SIGNOFF PASS. The top
-has no final database yet. Its back end had reached
-``build/eab_top_be/4_5_repair_hold.odb``, so the top's targets are
-placement estimates on that stage, and the checks that need the top's
-final netlist did not run.
+The partition's figures are from its fourth routed run (the run record
+eab_link routing and sign-off, commit 22b612e), whose sign-off run ended
+with SIGNOFF PASS. The top's are from its first routed run (the run
+record eab_top routing, commit 17da0fb), ``build/eab_top_be/6_final.odb``
+with its netlist and SPEF.
 
 ==============================  ==========  ====================================================
 Check                           Level       Result
 ==============================  ==========  ====================================================
 scan shift simulation           eab_link    pass, chain 0 2,979 flops, chain 1 193 flops
-scan shift simulation           eab_top     not run, no final netlist
+scan shift simulation           eab_top     pass, 16 chains with the partitions', 21,797 flops
 reset check, RTL                eab_link    pass, 416 samples, none unknown
 reset check, netlist            eab_link    pass, 416 samples, none unknown
-reset check, RTL                eab_top     fail, eg_tag unknown in all 416 samples
-reset check, netlist            eab_top     not run, no final netlist (see below)
+reset check, RTL                eab_top     pass, 412 samples, none unknown
+reset check, netlist            eab_top     pass, 412 samples, none unknown
 targets                         eab_link    pass, every target met
-targets                         eab_top     open, one target missed on 4_5_repair_hold
-flat timing, partition alone    eab_link    pass, the same slack as sign-off
-flat timing                     eab_top     not run, no final netlist
+targets                         eab_top     open, block-wide skew and IR drop missed
+flat timing, partition alone    eab_link    pass, +70.2 ps setup, +7.4 ps hold, as sign-off
+flat timing                     eab_top     open, hold missed at the fast corner and in shift
 ==============================  ==========  ====================================================
 
-eg_tag is loaded only with a beat (``tag_register`` in eab_egress has no
-reset), so it stays unknown from reset until the first cell leaves, while
-eg_valid is 0.
-
-The reset check of the top's netlist was also run by hand on a netlist
-written from the placed top. It fails there on clk_cfg_out and on every
-AXI output, which stay unknown in all 416 samples. In RTL, an ``if`` on an
-unknown condition takes its ``else`` branch, which clears ``cfg_divider``
-in eab_clocks. The gates carry the unknown instead, and the divider is
-cleared only at an edge where ``core_reset_seen`` is 0. A core reset that
-is asserted from power-up need not give such an edge, so the phase of
-clk_cfg is not set and every register on clk_cfg stays unknown. The final netlist
-is expected to fail in the same way.
-
-The scan script was also run by hand on a netlist written with
-``write_verilog`` from the placed top (``build/eab_top/3_4_detail_place.odb``),
-whose top chains are already stitched, together with the partition's final
-netlist. All 16 chains passed: 2,979 and 193 flops in each partition,
-1,023, four of 1,080, two of 1,830 and 100 flops at the top. That run took
-about ten minutes.
-
 =====================================  ==================  ========================  ==========
-Target                                 eab_link 6_final    eab_top 4_5 (est.)        Limit
+Target                                 eab_link 6_final    eab_top 6_final           Limit
 =====================================  ==================  ========================  ==========
-clk_core insertion                     207.2 ps            554.9 ps                  595 ps
-clk_core skew (late arrivals alone)    38.7 ps (13.7)      127.4 ps (51.8)           80, 100 ps
-clk_core spread over partition pins                        14.1 ps                   25 ps
-rx_clk insertion                       224.0 ps            226.8 ps                  350 ps
-rx_clk skew (late arrivals alone)      39.4 ps (10.3)      39.6 ps                   80 ps
-clk_cfg insertion                                          529.3 ps                  714 ps
-clk_core flops behind a gate                               89.5% (8,752 of 9,774)    85%
-worst gate enable setup slack                              372.4 ps (slow)           0 ps
-SLVT share                             4.8%                4.5% (4.7% block)         25%
-utilization at the floorplan           58.0% (64.0% now)   51.8% (55.6% now)         58%, 52%
+clk_core insertion                     205.6 ps            586.5 ps                  595 ps
+clk_core skew (late arrivals alone)    37.1 ps (11.5)      211.4 ps (144.6)          80, 100 ps
+clk_core spread over partition pins                        2.7 ps                    25 ps
+rx_clk insertion                       217.6 ps            220.1 ps                  350 ps
+rx_clk skew (late arrivals alone)      35.3 ps (6.4)       35.5 ps                   80 ps
+clk_cfg insertion                                          528.0 ps                  714 ps
+clk_core flops behind a gate                               89.6% (8,758 of 9,780)    85%
+worst gate enable setup slack                              367.6 ps (slow)           0 ps
+SLVT share                             4.8%                4.7% (4.8% block)         25%
+utilization at the floorplan           58.0% (63.9% now)   52.0% (55.8% now)         58%, 52%
 widest channel, cells in channels                          11.8 um, none             12 um
-free M7 tracks                                             87.6%                     33.3%
-static IR drop                         0.22%               not measured              1.0%, 2.0%
+free M7 tracks                                             74.8%                     33.3%
+static IR drop                         0.28%               7.4%                      1.0%, 2.0%
 =====================================  ==================  ========================  ==========
 
-The top's clk_core skew misses its limit only with OCV counted, between
-the latest top flop (``u_deskew3.write_pointer[5]``, 554.9 ps late) and
-the earliest top flop taken early (427.4 ps). The pin spread is within its
-limit at every corner (9.2 ps at fast). An earlier back-end database, built
-from an older placement, had 12.02 um channels with 4,918 cells in them,
-which this check reported. The partition's flat timing gave a worst setup
-slack of 58.6 ps (func, slow) and a worst hold slack of 5.5 ps (shift,
-fast), as its sign-off run did.
+Flat timing of the whole block (four corners and modes, top and partition
+netlists with their SPEF) gives:
+
+==========  ======  ==========  ==========
+Mode        Corner  Setup (ps)  Hold (ps)
+==========  ======  ==========  ==========
+func        slow    7.1         6.8
+func        fast    244.2       -23.7
+shift       slow    591.9       -789.8
+shift       fast    508.6       -591.4
+==========  ======  ==========  ==========
+
+It meets func hold at the slow corner on the rx data paths that the top's
+sign-off run, timed against the partition's views, misses by 87.6 ps. The
+func hold miss at the fast corner is inside the AXI slave on clk_cfg, and
+the shift misses are inside the partitions, from rx_clk registers to the
+clk_core synchronizers.
 
 Not checked
 -----------
@@ -325,7 +311,5 @@ Not checked
   values and nothing of timing.
 - The reset check drives idle inputs, so it does not reach states that
   only traffic creates. The testbench covers resets in traffic.
-- The top's targets rest on placement parasitics and on a database that
-  is still changing. The SRAMs have a typical view only, so every figure
-  of the top is an estimate.
-- Flat timing has not run on the whole block.
+- The SRAMs have a typical view only and the top is timed on the
+  partition's views, so every figure of the top is an estimate.

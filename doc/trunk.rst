@@ -122,22 +122,21 @@ clk_cfg registers      5 on the divider tap      524.7
 Measured results
 ----------------
 
-The figures below are from ``make top-clocks CLOCK_DB=build/eab_top_be/4_5_repair_hold.odb
-CLOCK_SPEF=``, on placement parasitics with the clock wires estimated on M5,
-each corner in a session of its own. They rest on the partition abstract
-and the typical-only SRAM views, so they are estimates. The routed figures
-replace them once the top is routed (``make top-clocks``).
+The figures below are from ``make top-clocks`` on the routed top
+(``build/eab_top_be/6_final.odb`` with its extracted parasitics, commit
+17da0fb), each corner in a session of its own. They rest on the partition
+abstract and the typical-only SRAM views, so they are estimates.
 
 Arrival at the partition clk_core pins, earliest and latest, in ps:
 
 ===============  ===============  ===============
 Pin              Slow             Fast
 ===============  ===============  ===============
-u_link0          271.7 to 326.3   174.4 to 206.0
-u_link1          265.5 to 319.0   167.4 to 198.1
-u_link2          268.5 to 322.0   168.3 to 198.9
-u_link3          278.7 to 333.1   175.9 to 207.3
-spread (late)    14.1             9.2
+u_link0          230.5 to 278.5   141.5 to 168.0
+u_link1          229.2 to 276.9   138.4 to 164.4
+u_link2          232.0 to 279.6   137.8 to 163.8
+u_link3          231.9 to 279.5   137.6 to 163.4
+spread (late)    2.7              4.6
 ===============  ===============  ===============
 
 Setup slack of each gate enable at its ICG ENA pin, in ps:
@@ -145,15 +144,15 @@ Setup slack of each gate enable at its ICG ENA pin, in ps:
 ===============  =======  =======
 Gate             Slow     Fast
 ===============  =======  =======
-u_gate_link0     377.0    596.3
-u_gate_link1     376.8    596.0
-u_gate_link2     376.3    595.4
-u_gate_link3     375.6    594.8
-u_gate_deskew0   372.4    594.0
-u_gate_deskew1   376.3    596.0
-u_gate_deskew2   375.4    595.8
-u_gate_deskew3   378.1    597.0
-u_gate_merge     383.0    600.1
+u_gate_link0     373.6    594.9
+u_gate_link1     373.0    594.3
+u_gate_link2     368.5    592.0
+u_gate_link3     376.2    594.9
+u_gate_deskew0   367.6    591.4
+u_gate_deskew1   375.2    595.5
+u_gate_deskew2   374.3    595.0
+u_gate_deskew3   374.6    595.1
+u_gate_merge     380.3    598.1
 ===============  =======  =======
 
 Against the specification's limits:
@@ -161,11 +160,19 @@ Against the specification's limits:
 ==========================================  ===========  ===========  ==========
 Figure                                      Slow         Fast         Limit
 ==========================================  ===========  ===========  ==========
-clk_core insertion, latest flop             554.9        333.9        595
-clk_core skew, late arrivals                67.9         44.5         100
-partition pin spread                        14.1         9.2          25
-clk_cfg insertion, latest register          529.3        286.0        714
+clk_core insertion, latest flop             586.5        370.6        595
+clk_core skew, late arrivals                144.6        110.5        100
+partition pin spread                        2.7          4.6          25
+clk_cfg insertion, latest register          528.0        283.5        714
 ==========================================  ===========  ===========  ==========
+
+On the routed top the skew misses its limit. The earliest register at the
+slow corner is ``u_deskew0.record_valid`` at 441.9 ps and the latest
+``u_planes.u_plane3.idle_cycles[4]`` at 586.5 ps; at the fast corner the
+earliest are the partition 3 flops at 260.1 ps. The tree of the earlier
+placement (commit e26f2e0) read 554.9 ps of insertion and 67.9 ps of skew
+(slow) on placement parasitics. The balance delays are chosen on such
+estimates before routing, and the routed wires moved the regions apart.
 
 Skew compares late arrivals, with the partition flops taken from their pin
 and the partition's own insertion range. It leaves out the clk_cfg divider,

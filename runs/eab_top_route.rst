@@ -96,3 +96,65 @@ On the global routes the slow corner read -201.7 ps of setup and -17.5 ps
 of hold. Repair added 64 buffers for slew, 11 for setup and 31 for hold,
 and left +20.1 ps of setup and +13.3 ps of hold at the slow corner.
 Fast-corner hold is not read in this stage.
+
+Detailed route and finish
+-------------------------
+
+Detailed routing took 47 minutes on eight threads (peak 18.9 GB). The
+violations fell from 14,386 after the first pass to 2,023, 1,420 and 59,
+and stopped at 8 from the fourth pass to the last:
+
+.. code-block:: text
+
+   detail_route: 0 antenna violations
+   detail_route: 8 router violations
+
+All 8 are M4 spacing where the two banks of a column abut, one for each
+column of each plane (x = 114.56 or 132.59 um, at the banks' common edge).
+The wire to the upper bank's ``rd_out[0]``, 48 nm above the bank's lower
+edge, runs 12 nm from the lower bank. Sign-off finds the same 8 markers.
+The banks need a gap between them, which the floorplan does not yet give.
+
+The GDS merges the routed partition and the kit's cells by name. The SRAMs
+have no layout in the kit and are written as empty cells at their LEF
+outlines (``GDS_ALLOW_EMPTY``); sign-off takes them as black boxes.
+
+Sign-off
+--------
+
+The full run (``signoff run signoff/eab_top.toml``) on the routed top
+passes 22 checks, LVS, equivalence, the levels check against the
+partition's own run, power (176.2 mW) and the bench among them. Its first
+pass also failed structure and crossings on entries missing from the
+configuration (the byte offset of AXI addresses, the low bit of the
+response codes, the partition's lock outputs), which were added. The
+checks that miss, each in the pending list with its figure:
+
+================  ==============================================================
+Check             Miss
+================  ==============================================================
+slack             hold in func, -87.6 ps on rx data at the partition pins against
+                  the views (flat timing meets it at the slow corner, +6.8 ps);
+                  hold in shift, -300.5 ps, and clk_cfg_out output hold in shift,
+                  -272.4 ps; setup meets everywhere (+7.1 ps worst)
+clocks            clock slew 156.2 ps at TT on 16 release clock pins (limit 60 ps)
+electrical        scan_clk unbuffered over the die height (1.75 ns at the root
+                  muxes); 25 test ports with no buffer
+constrained       the partition chains' scan_out[0] to [7] untimed in shift
+routing           the 8 bank-abutment spacing markers above
+drc               250 M6.W.3 markers: the top's M6 pins are 0.064 um, an even
+                  multiple of M6's minimum width, which the deck forbids
+ir                7.39% static drop on VSS at the north edge (limit 2%)
+================  ==============================================================
+
+The project's own checks on the routed top: the scan flush passes on all
+16 chains (21,797 flops with the partitions'), the four-state reset check
+passes on the netlist, and the targets check meets everything except the
+block-wide clk_core skew (211.4 ps, 144.6 ps on late arrivals) and the IR
+drop. Flat timing across the top and partition netlists meets setup
+(+7.1 ps) and func hold at the slow corner (+6.8 ps), and misses func hold
+at the fast corner (-23.7 ps, u_axi.access_address, clk_cfg) and shift
+hold inside the partitions (-789.8 ps, from rx_clk registers to the
+clk_core synchronizers). The partition's own run meets those paths; at the
+top its two clock pins are reached by different paths in shift, and the
+cause is not analysed yet.

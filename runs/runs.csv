@@ -29,3 +29,4 @@ eab_top,placement,top_place_free_registers,uncommitted,76.8,0,486.9,0,39.7,0,,36
 eab_link,final,link_route4,22b612e,70.2,0,329.0,0,7.4,0,2299.7,14442,64.3,0
 eab_top,placement,top_place_final,310b056,-18.7,-35.5,480.7,0,39.5,0,,35995,,
 eab_top,global_route,top_grt_final,17da0fb,20.1,,,,13.3,0,,,,
+eab_top,final,top_route_final,17da0fb,7.1,0,,,-300.5,0,6878.7,35771,55.8,250

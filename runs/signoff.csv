@@ -13,3 +13,17 @@ eab_link,setup_slack_ns,0.058648
 eab_link,synth_cells,12658
 eab_link,timed_endpoints,12962
 eab_link,wire_length_um,78864
+eab_top,bench_egress_gbps,424.53
+eab_top,cell_area_um2,6878.71
+eab_top,core_area_um2,38435.1
+eab_top,die_area_um2,38576.7
+eab_top,excepted_endpoints,20
+eab_top,exceptions,16
+eab_top,hold_slack_ns,-0.300496
+eab_top,max_delays_ns,3.8714
+eab_top,period_ns,0.8889
+eab_top,power_mw,176.209
+eab_top,setup_slack_ns,0.007069
+eab_top,synth_cells,35771
+eab_top,timed_endpoints,40521
+eab_top,wire_length_um,400269

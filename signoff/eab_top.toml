@@ -48,15 +48,20 @@ modes = ["func"]
 reason = "rx resets pass straight to their partitions, which synchronize them on rx_clk"
 
 [[crossing]]
-scheme = "other"
-from = ["rst_core_n", "s_axi_aresetn", "rx0_rst_n", "rx1_rst_n", "rx2_rst_n", "rx3_rst_n"]
-modes = ["shift"]
-reason = "in shift mode the tester drives the resets on scan_clk and every register runs on scan_clk"
-
-[[crossing]]
 scheme = "synchroniser"
-from = ["lnk_locked*"]
+from = ["u_link*.lnk_locked"]
 reason = "lock state of each partition, a level from one rx_clk flop, synchronized in u_planes"
+
+# AXI4-Lite details of the register map
+[[allow]]
+what = "unread_input"
+names = ["s_axi_awaddr[0]", "s_axi_awaddr[1]", "s_axi_araddr[0]", "s_axi_araddr[1]"]
+reason = "registers and schedule entries are 32-bit words, so the byte offset of an address is not decoded"
+
+[[allow]]
+what = "constant_output"
+names = ["s_axi_bresp[0]", "s_axi_rresp[0]"]
+reason = "the slave answers OKAY or SLVERR only, whose codes 00 and 10 share a low bit of 0"
 
 [[inserted]]
 hold = { scan_en = 0 }

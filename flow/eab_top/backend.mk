@@ -111,7 +111,8 @@ $(TOP_BE)/6_final.def $(TOP_BE)/6_final.spef: $(TOP_BE)/6_final.odb
 
 # GDS
 # The kit's cells and the routed partition are merged by name. The SRAMs
-# have no layout in the kit and stay as their LEF outlines.
+# have no layout in the kit and stay as their LEF outlines, which the
+# stream allows as empty cells.
 TOP_BE_GDS_LEFS := $(TECH_LEF) $(CELL_LEFS) $(PLATFORM_DIR)/lef/fakeram7_128x64.lef \
     $(PLATFORM_DIR)/lef/fakeram7_256x32.lef $(CURDIR)/build/eab_link/views/eab_link.lef
 
@@ -119,7 +120,7 @@ $(TOP_BE)/6_final.gds: $(call hashes,eab_top_be,$(TOP_BE)/6_final.def build/eab_
 	@echo "[eab_top_be] gds: $@"
 	@$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/KLayout/asap7.lyt \
 	    --output $(TOP_BE)/klayout.lyt --lef-files $(TOP_BE_GDS_LEFS) --reference-dir $(TOP_BE)
-	@klayout -zz -rd design_name=eab_top -rd in_def=$(TOP_BE)/6_final.def \
+	@GDS_ALLOW_EMPTY="fakeram7_.*" klayout -zz -rd design_name=eab_top -rd in_def=$(TOP_BE)/6_final.def \
 	    -rd in_files="$(CELL_GDS) $(CURDIR)/build/eab_link/6_final.gds" -rd seal_file="" \
 	    -rd out_file=$@ -rd tech_file=$(TOP_BE)/klayout.lyt -rd layer_map="" \
 	    -r $(FLOW_HOME)/util/def2stream.py > $(TOP_BE)/logs/gds.log 2>&1 || { tail -30 $(TOP_BE)/logs/gds.log; exit 1; }

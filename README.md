@@ -9,37 +9,51 @@ against a 256-slot schedule and delivers the cells in sequence order on a
 1.125 GHz at the slow corner: four hardened link partitions (eab_link) and a
 top level (eab_top) with 17 SRAM macros.
 
-![eab_top placed](runs/eab_top_place.png)
+![eab_top routed](runs/eab_top_final.png)
 
 ## Status
 
 The design is **not signed off**. The link partition is routed to GDS and
-its full sign-off run gives SIGNOFF PASS. The top level is placed on its
-designed floorplan and has its clock trunk and gated trees, but it does not
-route yet, so its sign-off is open. The RTL is not frozen yet.
+its full sign-off run gives SIGNOFF PASS. The top level is routed to GDS on
+its frozen outline. Its full sign-off run passes 22 checks, LVS among
+them, and misses seven (slack, clocks, electrical, constrained, routing,
+DRC and IR drop). Every miss stands in `signoff/pending` with its figure
+and cause.
 
 | Target | Limit | Measured | Run (commit) |
 |---|---|---|---|
-| egress throughput, full load, every cell delivered | at least 424.0 Gb/s | 424.53 Gb/s | bench test=workload, eab_link sign-off (9dac148) |
-| eab_link sign-off, both modes, SS/TT/FF | SIGNOFF PASS | SIGNOFF PASS | eab_link final run (9dac148) |
-| eab_link setup, clk_core / rx_clk, routed | met | +58.6 / +205.8 ps | eab_link final run (9dac148) |
-| eab_link hold, routed | met | +5.5 ps | eab_link final run (9dac148) |
-| eab_link rx_clk insertion / skew | 350 / 80 ps | 224 / 39 ps | run record eab_link routing and sign-off (9dac148) |
-| eab_link static IR drop | 1.0% | 0.22% | eab_link final run (9dac148) |
-| eab_link cells (planned 20,000) | estimate | 12,658 synthesized, 14,483 routed | link_synth_depth14, link_route3 (f253f7f, 9dac148) |
-| eab_top cells of its own (planned 17,000) | estimate | 35,681 synthesized, 9,103 flops | top_place run J (e26f2e0) |
-| eab_top placed clk_core / clk_cfg slack | -44 / -89 ps at worst | +104.7 / +525.8 ps | top_place run J (e26f2e0) |
-| eab_top global-route overflow at placement | 0 | 241 | top_place run J (e26f2e0) |
-| eab_top top-level utilization | 52% | 52.9% | top_place run J (e26f2e0) |
-| SLVT share | at most 25% | 5.5% (eab_link), 5.1% (eab_top) | placed runs (f253f7f, e26f2e0) |
-| eab_top clk_core insertion / pin spread, after the tree | 595 / 25 ps | 554.9 / 14.1 ps, estimates on placement parasitics | top clock tree, 4_5_repair_hold (7d22d72) |
-| eab_top clk_core skew, block-wide | 100 ps | 127.4 ps with OCV (51.8 ps on late arrivals), estimate | own targets check on 4_5_repair_hold (d0b7e53) |
-| eab_top clk_cfg insertion, gate-enable setup | 714 ps, met | 529.3 ps, +372 ps or better | top clock tree, 4_5_repair_hold (7d22d72) |
-| eab_top routed setup and hold, IR drop | as the specification | not measured: global route does not converge | top route trial (7d22d72) |
-| mutants caught, eab_top / eab_link | 85% overall, 70% control | 90% / 90% overall | CI run on a clean clone (d0b7e53), eab_link final run (9dac148) |
+| egress throughput, full load, every cell delivered | at least 424.0 Gb/s | 424.53 Gb/s | bench test=workload, eab_link sign-off (22b612e) |
+| eab_link sign-off, both modes, SS/TT/FF | SIGNOFF PASS | SIGNOFF PASS | eab_link run 4 (22b612e) |
+| eab_link setup, clk_core / rx_clk, routed | met | +70.2 / +329.0 ps | eab_link run 4 (22b612e) |
+| eab_link hold, routed | met | +7.4 ps | eab_link run 4 (22b612e) |
+| eab_link static IR drop | 1.0% | 0.28% | eab_link run 4 (22b612e) |
+| eab_link cells (planned 20,000) | estimate | 12,658 synthesized, 14,442 routed | link_synth_depth14, link_route4 (f253f7f, 22b612e) |
+| eab_top cells of its own (planned 17,000) | estimate | 35,792 synthesized, 9,109 flops | top_place_final, run L (310b056) |
+| outline at RTL freeze, eab_link / eab_top | 58% / 52% | 89.856 x 42.12 um, 58.0% / 173.394 x 222.48 um, 52.0% | floorplan stages (310b056) |
+| eab_top sign-off, both modes, SS/TT/FF | SIGNOFF PASS | SIGNOFF OPEN: 22 checks pass, 7 open (pending list) | eab_top full run (17da0fb) |
+| eab_top setup, routed, worst of all corners and modes | met | +7.1 ps | eab_top full run (17da0fb) |
+| eab_top hold, routed, func | met | -87.6 ps on rx data at the partition pins against the views; +6.8 ps (SS) and -23.7 ps (FF) flat | eab_top full run, own flat timing (17da0fb) |
+| eab_top hold, routed, shift | met | -300.5 ps | eab_top full run (17da0fb) |
+| eab_top global-route overflow / router violations | 0 / 0 | 0 / 8 (M4 spacing where stacked banks abut) | eab_top route, run L (17da0fb) |
+| eab_top clk_core insertion / pin spread, routed | 595 / 25 ps | 586.5 / 2.7 ps | own targets check on 6_final (17da0fb) |
+| eab_top clk_core skew, block-wide, routed | 100 ps | 211.4 ps (144.6 ps on late arrivals) | own targets check on 6_final (17da0fb) |
+| eab_top clk_cfg insertion, gate-enable setup | 714 ps, met | 528.0 ps, +367.6 ps or better | own targets check on 6_final (17da0fb) |
+| eab_top static IR drop | 2.0% | 7.39% (VSS) | eab_top full run (17da0fb) |
+| eab_top DRC | 0 | 250 (M6.W.3, 248 of them at the east edge's M6 pins) | eab_top full run (17da0fb) |
+| SLVT share | at most 25% | 4.8% (eab_link), 4.7% (eab_top) | own targets checks on 6_final (22b612e, 17da0fb) |
+| scan shift simulation, every chain | passes | eab_link 2 chains, eab_top 16 chains (21,797 flops) pass | own scan flush on 6_final (22b612e, 17da0fb) |
+| mutants caught, eab_top / eab_link | 85% overall, 70% control | 90% / 90% overall | CI run on a clean clone (17da0fb) |
+| line / branch coverage, eab_top | 90% / 90% | 99.8% / 98.9% | CI run on a clean clone (17da0fb) |
 
-Open items stand in `signoff/pending`, and the run records
-in `runs/` give each figure's report lines.
+Open items stand in `signoff/pending`, and the run records in `runs/` give
+each figure's report lines.
+
+## RTL freeze
+
+The RTL is frozen at commit d0b7e53, the last commit that changes `rtl/`.
+The outline of each level follows from that netlist (Kalamazoo-EAB
+specification, section Outline at RTL freeze). From here on an RTL change
+needs a reason from a report, a review or a failing test.
 
 ## Using the repository
 
@@ -50,7 +64,7 @@ rumur for the protocol models. The test command is:
 
     make ci
 
-It runs `signoff run --only lock,design,bench,mutants` on both levels, the
+It runs `signoff run --only lock,design,bench,coverage,mutants` on both levels, the
 eab_link flow through placement with its flow and floorplan checks, the top
 through placement on the placed partition's views with the same checks, and
 `signoff run --early` on both placed levels. Other targets:
@@ -62,7 +76,8 @@ through placement on the placed partition's views with the same checks, and
 | `make link-final` | the partition through routing to GDS, netlist and SPEF |
 | `make link-abstract` | the partition's LEF and one Liberty view a corner |
 | `make link-signoff` | the partition's full sign-off run |
-| `make top-clocks` | the top's clock trunk, trees and repair, with a clock report |
+| `make top-cts`, `make top-route`, `make top-final` | the top's clock trunk and trees, its routing, and its final database, parasitics and GDS |
+| `make top-clocks` | the top's clock report (arrivals, insertion, skew, gate enables) at each corner |
 | `make checks`, `make checks-test` | the project's own sign-off scripts, and each on its bad input |
 | `make signoff` | every level from a clean checkout to GDS, `signoff` on each and the own scripts (hours; outside CI) |
 
