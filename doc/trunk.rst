@@ -45,14 +45,14 @@ without the tree builder's own rule.
 ===========================  ===================  ============  =====================================
 Cell                         Master               x, y (um)     Drives
 ===========================  ===================  ============  =====================================
-``clk_trunk_root``           BUFx16f              88.0, 220.3   the trunk, the north and divider taps
+``clk_trunk_root``           BUFx16f              88.0, 220.6   the trunk, the north and divider taps
 ``clk_trunk_middle``         BUFx16f              123.6, 162.5  the lower trunk
 ``clk_cluster``              BUFx16f              123.6, 108.8  nine gates and four taps
-``clk_free_tap``             BUFx6f               123.6, 106.7  244 ungated registers south of the
+``clk_free_tap``             BUFx6f               123.6, 106.7  587 ungated registers south of the
                                                                 north strip
-``clk_north_tap``            BUFx6f               91.4, 220.6   770 ungated registers of the north
+``clk_north_tap``            BUFx6f               91.6, 220.6   427 ungated registers of the north
                                                                 strip and the schedule SRAM
-``clk_divider_tap``          BUFx6f               91.4, 220.3   the clk_cfg divider
+``clk_divider_tap``          BUFx6f               91.2, 220.3   the clk_cfg divider
 ``clk_enable_link_tap``      BUFx6f               111.6, 106.7  four partition enable registers
 ``clk_enable_deskew_tap``    BUFx6f               120.6, 106.7  four deskew enable registers
 ``clk_enable_merge_tap``     BUFx6f               129.6, 106.7  the merge enable register
@@ -154,6 +154,9 @@ u_gate_deskew2   374.3    595.0
 u_gate_deskew3   374.6    595.1
 u_gate_merge     380.3    598.1
 ===============  =======  =======
+
+At the typical corner the targets check reads a pin spread of 3.1 ps and
+a worst gate enable slack of +508.8 ps.
 
 Against the specification's limits:
 
