@@ -36,13 +36,7 @@ proc gcd {a b} {
 }
 
 proc place {inst x y orientation} {
-    # place_macro keeps the pins on their tracks, but it does not turn a macro
-    if {$orientation in {R90 R270}} {
-        $inst setOrient $orientation
-        $inst setLocation [ord::microns_to_dbu $x] [ord::microns_to_dbu $y]
-    } else {
-        place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation
-    }
+    place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation
     $inst setPlacementStatus FIRM
     set box [$inst getBBox]
     puts [format "macros: %-32s %-4s at %8.3f %8.3f" [$inst getName] $orientation \
