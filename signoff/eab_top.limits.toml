@@ -2,11 +2,13 @@
 kind = "block"
 kit = "asap7"
 
-# planned size is 17,000 cells of the top's own; the setting is twice that
+# planned at 17,000 cells of the top's own, with the setting twice that;
+# the first synthesis gave 35,771
 cells = 34000
 
+# static IR drop: 2.5% of the 3% per rail, the partition keeping 0.5%
 [limits]
-ir_drop_pct = 2.0
+ir_drop_pct = 2.5
 
 [routing]
 top_layer = "M7"
@@ -87,3 +89,9 @@ load_ff = 4.0
 [[goal]]
 figure = "bench_egress_gbps"
 min = 424.0
+
+# outline fixed at RTL freeze: 173.394 x 222.48 um, 52% utilization of the
+# top's own cells and SRAMs outside the partitions
+[[goal]]
+figure = "die_area_um2"
+max = 38577.0
