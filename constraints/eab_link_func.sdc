@@ -36,9 +36,14 @@ set_load 4 [all_outputs]
 source /opt/signoff/sdc.tcl
 
 # Plane link
+# The PCS launches rx_data against rx_clk at the top's port, and the top
+# takes the clock straight to the rx_clk pin while each data bit passes an
+# input buffer (routed top: 2.3 ps of clock wire, 24 to 28 ps of data path
+# at SS). The budget therefore counts from the rx_clk pin, not from the rx
+# registers, and the partition pads its own inputs for hold.
+set_input_delay -clock rx_clk -max 510 [get_ports rx_data*]
+set_input_delay -clock rx_clk -min 0 [get_ports rx_data*]
 set rx_arrival [at_mean_arrival rx_clk]
-set_input_delay {*}$rx_arrival -max 500 [get_ports rx_data*]
-set_input_delay {*}$rx_arrival -min 0 [get_ports rx_data*]
 set_input_delay {*}$rx_arrival -max 482 [get_ports {scan_in[0]}]
 set_input_delay {*}$rx_arrival -min 0 [get_ports {scan_in[0]}]
 

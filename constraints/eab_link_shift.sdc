@@ -2,7 +2,10 @@
 
 # scan_clk
 # In shift the top drives its scan clock into clk_core too, so one clock
-# has both ports as sources. The rx logic gets it through u_rx_clock_mux.
+# has both ports as sources. The top feeds scan_clk from the partition's own
+# clk_core branch net, with the two pins side by side, so both arrive
+# within a picosecond of each other. The rx logic gets it through
+# u_rx_clock_mux.
 create_clock -name scan_clk -period 10000 [get_ports {scan_clk clk_core}]
 set_clock_uncertainty -setup 300 [get_clocks scan_clk]
 set_clock_uncertainty -hold 8 [get_clocks scan_clk]

@@ -5,6 +5,14 @@ create_clock -name scan_clk -period 10000 [get_ports scan_clk]
 set_clock_uncertainty -setup 300 [get_clocks scan_clk]
 set_clock_uncertainty -hold 8 [get_clocks scan_clk]
 
+# Forwarded configuration clock
+# In shift the configuration mux passes scan_clk, and clk_cfg_out forwards
+# it as in functional mode. It is a clock here too, not tester data.
+create_generated_clock -name clk_cfg_out -source [get_ports scan_clk] -master_clock scan_clk \
+    -divide_by 1 [get_ports clk_cfg_out]
+set_clock_uncertainty -setup 300 [get_clocks clk_cfg_out]
+set_clock_uncertainty -hold 8 [get_clocks clk_cfg_out]
+
 if {[info exists ::clock_tree_built] && $::clock_tree_built} {
     set_propagated_clock [all_clocks]
 }
@@ -39,7 +47,8 @@ source /opt/signoff/sdc.tcl
 # resets are driven by the tester like data in this mode.
 set tester_inputs [get_ports {rst_core_n rx*_rst_n rx*_data* eg_credit s_axi_aresetn s_axi_awaddr* s_axi_awvalid
     s_axi_wdata* s_axi_wstrb* s_axi_wvalid s_axi_bready s_axi_araddr* s_axi_arvalid s_axi_rready scan_in*}]
-set tester_outputs [all_outputs]
+set tester_outputs [get_ports {eg_data* eg_valid* eg_tag* s_axi_awready s_axi_wready s_axi_arready s_axi_bresp*
+    s_axi_bvalid s_axi_rdata* s_axi_rresp* s_axi_rvalid scan_out*}]
 set outside [at_mean_arrival scan_clk]
 set_input_delay {*}$outside -max 4000 $tester_inputs
 set_input_delay {*}$outside -min 0 $tester_inputs

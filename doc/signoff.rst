@@ -150,7 +150,7 @@ plain channels                         12 um at most   gaps between the partitio
                                                        in them
 M7 left to the cross-port buses        one third       M7 tracks that no wire, strap or pin touches
                                                        anywhere on the die
-static IR drop                         1.0%, 2.0%      ``ir_drop_pct`` of a sign-off report whose
+static IR drop                         0.5%, 2.5%      ``ir_drop_pct`` of a sign-off report whose
                                                        inputs hold this very database
 clock-tree slew                        the SDC's       every clocked pin from the register clock pins
                                                        back to the ports, every corner and mode

@@ -224,6 +224,15 @@ rxN_rst_n      16 rx_clk cycles        synchronizer (2), the rx pipeline R0 to R
                                        clear request to the read side
 =============  ======================  =========================================================
 
+Static IR drop
+~~~~~~~~~~~~~~
+
+Each rail may lose 3% of its supply to static IR drop. The partition keeps
+0.5% of it and the top 2.5%. The partition draws its current through its
+own M6 grid from the top's M7 straps, which carry the current of the whole
+die, so the top takes the larger share. The partition's routed layout of
+run 4 measured 0.28% before the split was fixed, within its share.
+
 Floorplan
 ---------
 

@@ -21,12 +21,13 @@ name = ["*"]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 4.0
 
-# plane link: 480 ps at the top's port, its input buffer and the wire to
-# the flush partition pin
+# plane link: 480 ps at the top's port plus its input buffer and wire,
+# counted from the rx_clk pin, which the top reaches without a buffer
 [[timing.port]]
 name = ["rx_data*"]
 modes = ["func"]
-input_ns = [0.0, 0.500]
+input_ns = [0.0, 0.510]
+against = "pin"
 
 # core reset from the top's flop in the clock cluster
 [[timing.port]]

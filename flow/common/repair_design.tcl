@@ -7,6 +7,9 @@ open_stage
 if {[info exists repair_held_ports]} {
     unset_case_analysis [get_ports $repair_held_ports]
 }
+if {[info exists repair_held_pins]} {
+    unset_case_analysis [get_pins $repair_held_pins]
+}
 
 # Buffer the ports
 buffer_ports

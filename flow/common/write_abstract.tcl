@@ -66,16 +66,15 @@ if {[info exists pin_access_layers]} {
                 set line [format "%sRECT %s %s %s %s ;" $indent [lef_um $inner_x0] $b [lef_um $inner_x1] $d]
                 lappend opened $layer
             } elseif {$section eq "pin" && $signal} {
-                if {$x1 <= $inner_x0} {
-                } elseif {$x0 >= $inner_x1} {
-                } elseif {$x0 == [$die xMin]} {
-                    set x1 $inner_x0
+                if {$x1 > $inner_x0 && $x0 < $inner_x1} {
+                    if {$x0 == [$die xMin]} {
+                        set x1 $inner_x0
+                    } elseif {$x1 == [$die xMax]} {
+                        set x0 $inner_x1
+                    } else {
+                        error "write_abstract: pin $name on $layer lies on no pin edge"
+                    }
                     incr clipped
-                } elseif {$x1 == [$die xMax]} {
-                    set x0 $inner_x1
-                    incr clipped
-                } else {
-                    error "write_abstract: pin $name on $layer lies on no pin edge"
                 }
                 set line [format "%sRECT %s %s %s %s ;" $indent [lef_um $x0] $b [lef_um $x1] $d]
             }

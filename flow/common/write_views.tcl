@@ -21,6 +21,13 @@ if {$built} {
     set ::clock_tree_built 1
 }
 read_sdc $func_sdc
+
+# Free the test ports so that the view holds both modes' arcs
+if {[info exists view_free_ports]} {
+    unset_case_analysis [get_ports $view_free_ports]
+    lassign $view_test_clock clock_port clock_period
+    create_clock -name $clock_port -period $clock_period [get_ports $clock_port]
+}
 if {$::env(SPEF) ne ""} {
     read_spef $::env(SPEF)
 } else {

@@ -9,6 +9,12 @@ LINK_ORFS_RESULTS := $(LINK)/orfs/results/asap7/eab_link/base
 
 $(eval $(call content_stamps,eab_link))
 
+# Thread count
+# A stage repeats exactly only at the same thread count, so the
+# partition's stages are fixed at four rather than taken from NUM_CORES.
+LINK_THREADS := 4
+$(LINK)/%: override NUM_CORES := $(LINK_THREADS)
+
 # Parameters
 # The RTL default of ELASTIC_DEPTH is used unless make is given one. The
 # file changes only with its content, so a new value reruns synthesis.
@@ -52,7 +58,7 @@ $(LINK)/2_2_scan_swap.odb: $(call hashes,eab_link,$(LINK)/2_1_floorplan.odb flow
 $(LINK)/2_3_tapcell.odb: $(call hashes,eab_link,$(LINK)/2_2_scan_swap.odb flow/common/tapcell.tcl $(LINK_SETTINGS))
 	$(call run_stage,eab_link,2_3_tapcell,flow/common/tapcell.tcl,$(LINK)/2_2_scan_swap.odb)
 
-$(LINK)/2_4_pins.odb: $(call hashes,eab_link,$(LINK)/2_3_tapcell.odb flow/eab_link/pins.tcl $(LINK_SETTINGS))
+$(LINK)/2_4_pins.odb: $(call hashes,eab_link,$(LINK)/2_3_tapcell.odb flow/eab_link/pins.tcl flow/common/ports.tcl $(LINK_SETTINGS))
 	$(call run_stage,eab_link,2_4_pins,flow/eab_link/pins.tcl,$(LINK)/2_3_tapcell.odb)
 
 $(LINK)/2_5_pdn.odb: $(call hashes,eab_link,$(LINK)/2_4_pins.odb flow/eab_link/pdn.tcl $(LINK_SETTINGS))

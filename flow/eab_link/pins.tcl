@@ -1,26 +1,11 @@
 # eab_link pins
 
 source flow/common/open.tcl
+source flow/common/ports.tcl
 read_libraries
 read_db $::env(INPUT_DB)
 
 set block [ord::get_db_block]
-
-# Expand a list of ports and buses, such as lnk_data[127:64], in order
-proc expand_ports {names} {
-    set ports {}
-    foreach name $names {
-        if {[regexp {^(\w+)\[(\d+):(\d+)\]$} $name -> base high low]} {
-            set step [expr {$high >= $low ? -1 : 1}]
-            for {set bit $high} {$bit != $low + $step} {incr bit $step} {
-                lappend ports "$base\[$bit\]"
-            }
-        } else {
-            lappend ports $name
-        }
-    }
-    return $ports
-}
 
 # Spread ports along an edge from north to south
 # Neighbouring pins alternate between the pin layers, so each layer's pins

@@ -31,11 +31,20 @@ set pin_widths {M4 0.064 M6 0.032}
 set pin_access_strip 0.4
 set pin_access_layers {M4 M5 M6}
 set west_pins {rx_data[127:64] rx_clk rx_rst_n rx_data[63:0]}
-set east_pins {lnk_data[127:64] lnk_valid lnk_marker lnk_first clk_core core_rst_n
-    lnk_locked lnk_event[3:0] lnk_data[63:0] scan_clk scan_en test_mode scan_in[1:0] scan_out[1:0]}
+# scan_clk stands next to clk_core, since the top drives both from one
+# branch net.
+set east_pins {lnk_data[127:64] lnk_valid lnk_marker lnk_first clk_core scan_clk core_rst_n
+    lnk_locked lnk_event[3:0] lnk_data[63:0] scan_en test_mode scan_in[1:0] scan_out[1:0]}
 
 # Power grid
 set grid_top_layer M6
+
+# Timing views
+# One view a corner serves both modes at the top, so the views are written
+# with the test ports free and scan_clk as a clock of its own. The chain
+# outputs then carry their shift arcs.
+set view_free_ports {test_mode scan_en scan_clk}
+set view_test_clock {scan_clk 10000}
 
 # Scan
 # Each chain is {scan input, scan output, clock net of its flops}.

@@ -45,7 +45,7 @@ endef
 
 .PHONY: top-cts top-route top-final
 
-top-cts: $(TOP_BE)/4_5_repair_hold.odb
+top-cts: $(TOP_BE)/4_9_retime.odb
 top-route: $(TOP_BE)/5_4_fill.odb
 top-final: $(TOP_BE)/6_final.gds
 
@@ -75,22 +75,35 @@ $(TOP_BE)/4_3_clock_balance.odb: $(call hashes,eab_top_be,$(TOP_BE)/4_2_clock_tr
 	$(call run_backend,4_3_clock_balance,flow/eab_top/clock_balance.tcl,$(TOP_BE)/4_2_clock_tree.odb)
 	@grep "^clock_balance: .* ps" $(TOP_BE)/logs/4_3_clock_balance.log
 
-# Timing repair
-# Setup and hold at the slow corner, then hold at the fast corner, each in
-# a session of one corner.
-$(TOP_BE)/4_4_repair_timing.odb: export REPAIR_CORNER = slow
-$(TOP_BE)/4_4_repair_timing.odb: $(call hashes,eab_top_be,$(TOP_BE)/4_3_clock_balance.odb flow/eab_top/repair_timing.tcl $(TOP_BE_SETTINGS))
-	$(call run_backend,4_4_repair_timing,flow/eab_top/repair_timing.tcl,$(TOP_BE)/4_3_clock_balance.odb)
-	@grep "^repair_timing" $(TOP_BE)/logs/4_4_repair_timing.log
+# Scan clock
+# scan_clk is delayed at the configuration mux by the divider's lag, so
+# that shift keeps the functional balance of clk_cfg and clk_core.
+$(TOP_BE)/4_4_scan_clock.odb: $(call hashes,eab_top_be,$(TOP_BE)/4_3_clock_balance.odb flow/eab_top/scan_clock.tcl $(TOP_BE_SETTINGS))
+	$(call run_backend,4_4_scan_clock,flow/eab_top/scan_clock.tcl,$(TOP_BE)/4_3_clock_balance.odb)
+	@grep "^scan_clock" $(TOP_BE)/logs/4_4_scan_clock.log
 
-$(TOP_BE)/4_5_repair_hold.odb: export REPAIR_CORNER = fast
-$(TOP_BE)/4_5_repair_hold.odb: $(call hashes,eab_top_be,$(TOP_BE)/4_4_repair_timing.odb flow/eab_top/repair_timing.tcl $(TOP_BE_SETTINGS))
-	$(call run_backend,4_5_repair_hold,flow/eab_top/repair_timing.tcl,$(TOP_BE)/4_4_repair_timing.odb)
-	@grep "^repair_timing" $(TOP_BE)/logs/4_5_repair_hold.log
+# Timing repair
+# Each corner and mode in a session of its own: setup and hold in
+# functional mode at the slow corner, hold at the fast one, hold in shift at
+# both, and the functional slow corner again, since shift's hold buffers
+# lengthen functional paths.
+TOP_BE_REPAIR_SCRIPTS := flow/eab_top/repair_timing.tcl constraints/eab_top_shift.sdc $(TOP_BE_SETTINGS)
+TOP_BE_REPAIRS := 4_5_repair_timing:4_4_scan_clock:func:slow 4_6_repair_hold:4_5_repair_timing:func:fast \
+    4_7_shift_hold:4_6_repair_hold:shift:slow 4_8_shift_hold_fast:4_7_shift_hold:shift:fast \
+    4_9_retime:4_8_shift_hold_fast:func:slow
+
+define top_repair
+$(TOP_BE)/$(1).odb: export REPAIR_MODE = $(3)
+$(TOP_BE)/$(1).odb: export REPAIR_CORNER = $(4)
+$(TOP_BE)/$(1).odb: $(call hashes,eab_top_be,$(TOP_BE)/$(2).odb $(TOP_BE_REPAIR_SCRIPTS))
+	$$(call run_backend,$(1),flow/eab_top/repair_timing.tcl,$(TOP_BE)/$(2).odb)
+	@grep "^repair_timing" $(TOP_BE)/logs/$(1).log
+endef
+$(foreach repair,$(TOP_BE_REPAIRS),$(eval $(call top_repair,$(word 1,$(subst :, ,$(repair))),$(word 2,$(subst :, ,$(repair))),$(word 3,$(subst :, ,$(repair))),$(word 4,$(subst :, ,$(repair))))))
 
 # Routing
-$(TOP_BE)/5_1_global_route.odb: $(call hashes,eab_top_be,$(TOP_BE)/4_5_repair_hold.odb flow/common/global_route.tcl $(TOP_BE_SETTINGS))
-	$(call run_backend,5_1_global_route,flow/common/global_route.tcl,$(TOP_BE)/4_5_repair_hold.odb)
+$(TOP_BE)/5_1_global_route.odb: $(call hashes,eab_top_be,$(TOP_BE)/4_9_retime.odb flow/common/global_route.tcl $(TOP_BE_SETTINGS))
+	$(call run_backend,5_1_global_route,flow/common/global_route.tcl,$(TOP_BE)/4_9_retime.odb)
 	@grep "^global_route" $(TOP_BE)/logs/5_1_global_route.log
 
 $(TOP_BE)/5_2_antenna.odb: $(call hashes,eab_top_be,$(TOP_BE)/5_1_global_route.odb flow/common/antenna.tcl $(TOP_BE_SETTINGS))

@@ -2,13 +2,15 @@
 
 # Clock trunk
 # The trunk and the partition branches are routed at double width and
-# spacing on M6 and M7. The tree builder skips a net that a buffer of its
-# own list drives, so the taps use a buffer that the list leaves out.
+# spacing on M7, and at double spacing on M6, whose width table allows no
+# width between 0.032 and 0.16 um. The tree builder skips a net that a
+# buffer of its own list drives, so the taps use a buffer that the list
+# leaves out.
 set trunk_buffer BUFx16f_ASAP7_75t_L
 set branch_buffer BUFx12_ASAP7_75t_L
 set tap_buffer BUFx6f_ASAP7_75t_L
 set delay_buffer BUFx4_ASAP7_75t_L
-set trunk_rule {M6 0.064 0.064 M7 0.064 0.064}
+set trunk_rule {M6 0.032 0.064 M7 0.064 0.064}
 
 # Clock tree
 # Clock wires are estimated on M5 (19 ohm/um), since the platform's mean
@@ -19,7 +21,7 @@ set clock_root_buffer BUFx12_ASAP7_75t_L
 
 # clk_core insertion inside the routed partition at each corner, in ps,
 # from its pin to its earliest and latest flop
-set link_clock_insertion_range {slow {167.9 207.1} fast {96.7 125.3}}
+set link_clock_insertion_range {slow {169.5 208.2} fast {98.0 125.2}}
 
 # Clock nets that do not reach a register directly go on M6 and M7, which
 # puts the trunk on M7 where the reservation leaves tracks. The global
@@ -44,29 +46,22 @@ set global_route_iterations 15
 # Fill
 set fill_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
 
-# Hold repair
-# The rx data ports miss hold by about 90 ps at the partition pins, which
-# would take some 2,000 buffers in the 3 um pin strip, so repair leaves them
-# to the constraints and the partition's input budget.
-set hold_repair_skipped {rx*_data*}
-
-proc skip_hold_repair {} {
-    set_false_path -hold -from [get_ports $::hold_repair_skipped]
-}
-
 # Open a stage at one corner
 # With both corners in one session, clk_cfg and the forwarded clk_cfg_out
 # take latency from both, and their paths read over 300 ps of hold
 # violation that neither corner has alone. The back end therefore repairs
 # each corner in a session of its own.
-proc open_corner {corner} {
+proc open_corner {corner {sdc ""}} {
+    if {$sdc eq ""} {
+        set sdc $::func_sdc
+    }
     source $::env(PLATFORM_DIR)/liberty_suppressions.tcl
     foreach lib $::env([string toupper $corner]_LIBS) {
         read_liberty $lib
     }
     read_db $::env(INPUT_DB)
     set ::clock_tree_built 1
-    read_sdc $::func_sdc
+    read_sdc $sdc
     source $::env(PLATFORM_DIR)/setRC.tcl
     set_routing_layers -signal $::min_routing_layer-$::max_routing_layer \
         -clock $::min_clock_layer-$::max_routing_layer
@@ -79,5 +74,4 @@ proc open_corner {corner} {
 # Fast-corner hold is repaired in a session of its own.
 proc open_route_stage {} {
     open_corner slow
-    skip_hold_repair
 }

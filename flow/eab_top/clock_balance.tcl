@@ -158,7 +158,7 @@ dict for {region root} $regions {
     set before [mean_leaf_arrival $root]
     set count 0
     set net $root
-    while {[mean_leaf_arrival $root] < $target - 8.0 && $count < 12} {
+    while {[mean_leaf_arrival $root] < $target - 8.0 && $count < 24} {
         set net [add_delay $net clk_${region}_delay]
         incr count
     }

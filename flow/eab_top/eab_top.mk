@@ -71,7 +71,7 @@ $(TOP)/2_3_scan_swap.odb: $(call hashes,eab_top,$(TOP)/2_2_macros.odb flow/commo
 $(TOP)/2_4_tapcell.odb: $(call hashes,eab_top,$(TOP)/2_3_scan_swap.odb flow/eab_top/tapcell.tcl $(TOP_SETTINGS))
 	$(call run_stage,eab_top,2_4_tapcell,flow/eab_top/tapcell.tcl,$(TOP)/2_3_scan_swap.odb)
 
-$(TOP)/2_5_pins.odb: $(call hashes,eab_top,$(TOP)/2_4_tapcell.odb flow/eab_top/pins.tcl $(TOP_SETTINGS))
+$(TOP)/2_5_pins.odb: $(call hashes,eab_top,$(TOP)/2_4_tapcell.odb flow/eab_top/pins.tcl flow/common/ports.tcl $(TOP_SETTINGS))
 	$(call run_stage,eab_top,2_5_pins,flow/eab_top/pins.tcl,$(TOP)/2_4_tapcell.odb)
 
 $(TOP)/2_6_pdn.odb: $(call hashes,eab_top,$(TOP)/2_5_pins.odb flow/eab_top/pdn.tcl $(TOP_SETTINGS))

@@ -86,7 +86,9 @@ foreach inst $links {
 # Place the deskew banks
 # Each plane's four banks stand in two columns beside its partition,
 # centred on it. The west column is mirrored so that the pins of both
-# columns face the shared channel between them.
+# columns face the shared channel between them. The two banks of a column
+# stand bank_gap apart, a whole number of M4 tracks, because a wire into
+# the upper bank's lowest pin runs too close to an abutting lower bank.
 set bank_master [[lindex $banks 0] getMaster]
 set bank_width [ord::dbu_to_microns [$bank_master getWidth]]
 set bank_height [ord::dbu_to_microns [$bank_master getHeight]]
@@ -101,10 +103,12 @@ foreach plane {0 1 2 3} {
     }
     set middle [expr {$y($plane) + $link_height / 2}]
     lassign $plane_banks north_west south_west north_east south_east
-    place $north_west $west_x $middle MY
-    place $south_west $west_x [expr {$middle - $bank_height}] MY
-    place $north_east $east_x $middle R0
-    place $south_east $east_x [expr {$middle - $bank_height}] R0
+    set north_y [expr {$middle + $bank_gap / 2}]
+    set south_y [expr {$middle - $bank_gap / 2 - $bank_height}]
+    place $north_west $west_x $north_y MY
+    place $south_west $west_x $south_y MY
+    place $north_east $east_x $north_y R0
+    place $south_east $east_x $south_y R0
 }
 
 # Place the schedule SRAM

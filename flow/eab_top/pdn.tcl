@@ -63,6 +63,66 @@ define_pdn_grid -name partition -voltage_domains CORE -macro -cells eab_link -ha
 add_pdn_connect -grid partition -layers {M6 M7} -cut_pitch [list $via_cut_pitch_m7 $via_cut_pitch_m7]
 pdngen
 
+# Link the edge rails to the rails inside
+# The north and south ports are M5 pins 0.4 um deep, which cover the
+# outermost rail of the core. pdngen stops each M5 strap that would pass
+# within spacing of a port on the rail below, so the north VSS rail kept a
+# single via stack under the AXI ports. An M3 link from the stack on the
+# rail below up to the edge rail stands in for each one that is missing.
+set m3 [[ord::get_db_tech] findLayer M3]
+set rail_pitch [expr {2 * [[[lindex [$block getRows] 0] getSite] getHeight]}]
+foreach net_name {VDD VSS} {
+    set swire [lindex [[$block findNet $net_name] getSWires] 0]
+    set rails {}
+    set straps {}
+    set stacks [dict create]
+    foreach wire [$swire getWires] {
+        if {[$wire isVia]} {
+            set via [$wire getBlockVia]
+            if {$via ne "NULL" && [[$via getBottomLayer] getName] eq "M2"} {
+                dict set stacks [$wire getViaXY] $via
+            }
+            continue
+        }
+        set layer [[$wire getTechLayer] getName]
+        set type [$wire getWireShapeType]
+        if {$layer eq "M2" && $type eq "FOLLOWPIN"} {
+            lappend rails [list [$wire xMin] [$wire xMax] [expr {([$wire yMin] + [$wire yMax]) / 2}]]
+        } elseif {$layer eq "M5" && $type eq "STRIPE"} {
+            lappend straps [list [expr {([$wire xMin] + [$wire xMax]) / 2}] [$wire yMin] [$wire yMax]]
+        }
+    }
+
+    # Bridge each strap that stops on the rail next to an edge rail
+    set heights [lsort -integer -unique [lmap rail $rails {lindex $rail 2}]]
+    set top [lindex $heights end]
+    set bottom [lindex $heights 0]
+    set links 0
+    foreach {edge inner} [list $top [expr {$top - $rail_pitch}] $bottom [expr {$bottom + $rail_pitch}]] {
+        foreach rail $rails {
+            lassign $rail x0 x1 y
+            if {$y != $edge} continue
+            foreach strap $straps {
+                lassign $strap x y0 y1
+                if {$x < $x0 || $x > $x1 || ($y0 <= $edge && $edge <= $y1)} continue
+                if {$inner < $y0 || $inner > $y1 || ![dict exists $stacks [list $x $inner]]} continue
+                set via [dict get $stacks [list $x $inner]]
+                foreach box [$via getBoxes] {
+                    if {[$box getTechLayer] eq $m3} {
+                        set half_width [$box xMax]
+                        set enclosure [$box yMax]
+                    }
+                }
+                odb::dbSBox_create $swire $m3 [expr {$x - $half_width}] [expr {min($edge, $inner) - $enclosure}] \
+                    [expr {$x + $half_width}] [expr {max($edge, $inner) + $enclosure}] STRIPE
+                odb::dbSBox_create $swire $via $x $edge STRIPE
+                incr links
+            }
+        }
+    }
+    puts "pdn: $links M3 links from the edge rails of $net_name"
+}
+
 # Check that no strap lies in a reserved band
 foreach swire [concat [[$block findNet VDD] getSWires] [[$block findNet VSS] getSWires]] {
     foreach wire [$swire getWires] {

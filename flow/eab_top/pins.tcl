@@ -1,6 +1,7 @@
 # eab_top pins
 
 source flow/common/open.tcl
+source flow/common/ports.tcl
 read_libraries
 read_db $::env(INPUT_DB)
 
@@ -9,34 +10,24 @@ set die [$block getDieArea]
 set die_width [ord::dbu_to_microns [$die xMax]]
 set die_height [ord::dbu_to_microns [$die yMax]]
 set pin_length 0.4
-set pin_width 0.064
 set placed {}
 
+# Pin widths
+# An M6 shape may not be an even multiple of its 0.032 um minimum wide, so
+# M6 pins are one wire wide, as in the partition.
+set pin_widths {M4 0.064 M5 0.064 M6 0.032}
+
 proc place_port {name layer x y} {
-    global block pin_length pin_width placed
+    global block pin_length pin_widths placed
     if {[$block findBTerm $name] eq "NULL"} {
         error "pins: no port $name"
     }
-    set size [expr {$x == 0 || $x >= $::die_width ? [list $pin_length $pin_width] : [list $pin_width $pin_length]}]
+    set width [dict get $pin_widths $layer]
+    set size [expr {$x == 0 || $x >= $::die_width ? [list $pin_length $width] : [list $width $pin_length]}]
     place_pin -pin_name $name -layer $layer -location [list $x $y] -pin_size $size -force_to_die_boundary
     lappend placed $name
 }
 
-# Expand a list of ports and buses, such as eg_data[511:256], in order
-proc expand_ports {names} {
-    set ports {}
-    foreach name $names {
-        if {[regexp {^(\w+)\[(\d+):(\d+)\]$} $name -> base high low]} {
-            set step [expr {$high >= $low ? -1 : 1}]
-            for {set bit $high} {$bit != $low + $step} {incr bit $step} {
-                lappend ports "$base\[$bit\]"
-            }
-        } else {
-            lappend ports $name
-        }
-    }
-    return $ports
-}
 
 # Place the plane links opposite their partition pins
 # Each rx port takes the height of the partition pin that it drives, so its

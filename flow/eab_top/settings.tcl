@@ -29,7 +29,10 @@ set partition_pin_layers {M4 M6}
 set south_strip 6.0
 
 # Keep-outs
+# The gap between the stacked banks of a column is 20 M4 tracks, inside
+# their halos.
 set macro_halo 0.5
+set bank_gap 0.96
 set schedule_margin 0.6
 
 # M7 reservation for the cross-port buses
@@ -66,8 +69,10 @@ set place_density 0.60
 # Electrical repair
 # repair_design leaves a net that case analysis holds unbuffered, and
 # scan_en reaches every top scan flop, so the case on these ports is
-# lifted for the repair.
-set repair_held_ports {scan_en test_mode}
+# lifted for the repair. The same gives every test port its buffer, and
+# buffers scan_clk from its south pin to the root muxes at the north edge.
+set repair_held_ports {scan_en test_mode scan_clk scan_in*}
+set repair_held_pins {u_link*/scan_out*}
 
 # Clock cluster
 # The nine regional gates stand at a 3.24 um pitch in the gap between the

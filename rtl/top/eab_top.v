@@ -168,6 +168,10 @@ module eab_top (
     assign plane_eligible = plane_enable & plane_locked;
 
     // Receive the plane links
+    // Each partition takes its scan clock from its own clk_core branch. In
+    // shift the root mux puts scan_clk on that branch, so both clock pins of
+    // a partition see one arrival, and its rx clock mux ignores the pin in
+    // functional mode.
     eab_link u_link0 (
         .rx_clk     (rx_clk[0]),
         .rx_rst_n   (rx_rst_n[0]),
@@ -180,7 +184,7 @@ module eab_top (
         .lnk_first  (lnk_first[0]),
         .lnk_locked (lnk_locked[0]),
         .lnk_event  (lnk_event[3:0]),
-        .scan_clk   (scan_clk),
+        .scan_clk   (clk_link[0]),
         .scan_en    (scan_en),
         .test_mode  (test_mode),
         .scan_in    (scan_in[1:0]),
@@ -199,7 +203,7 @@ module eab_top (
         .lnk_first  (lnk_first[1]),
         .lnk_locked (lnk_locked[1]),
         .lnk_event  (lnk_event[7:4]),
-        .scan_clk   (scan_clk),
+        .scan_clk   (clk_link[1]),
         .scan_en    (scan_en),
         .test_mode  (test_mode),
         .scan_in    (scan_in[3:2]),
@@ -218,7 +222,7 @@ module eab_top (
         .lnk_first  (lnk_first[2]),
         .lnk_locked (lnk_locked[2]),
         .lnk_event  (lnk_event[11:8]),
-        .scan_clk   (scan_clk),
+        .scan_clk   (clk_link[2]),
         .scan_en    (scan_en),
         .test_mode  (test_mode),
         .scan_in    (scan_in[5:4]),
@@ -237,7 +241,7 @@ module eab_top (
         .lnk_first  (lnk_first[3]),
         .lnk_locked (lnk_locked[3]),
         .lnk_event  (lnk_event[15:12]),
-        .scan_clk   (scan_clk),
+        .scan_clk   (clk_link[3]),
         .scan_en    (scan_en),
         .test_mode  (test_mode),
         .scan_in    (scan_in[7:6]),

@@ -62,7 +62,7 @@ checks-targets-link:
 	PLATFORM_DIR=$(PLATFORM_DIR) $(CHECKS_PYTHON) signoff/checks/targets.py --level eab_link \
 	    --db $(CHECKS_LINK)/6_final.odb --func-sdc constraints/eab_link_func.sdc \
 	    --shift-sdc constraints/eab_link_shift.sdc --libs "$(SLOW_LIBS)" "$(TYPICAL_LIBS)" "$(FAST_LIBS)" \
-	    --freeze-db $(CHECKS_LINK)/2_2_scan_swap.odb --utilization 58 --ir-limit 1.0 \
+	    --freeze-db $(CHECKS_LINK)/2_2_scan_swap.odb --utilization 58 --ir-limit 0.5 \
 	    --signoff-report build/signoff/eab_link/report.json $(CHECKS_LINK)/signoff/report.json \
 	    --out $(CHECKS)/eab_link/targets $(pending_option)
 
@@ -72,7 +72,7 @@ checks-targets-top:
 	    --shift-sdc constraints/eab_top_shift.sdc \
 	    --libs "$(call checks_top_libs,$(SLOW_LIBS),slow)" "$(call checks_top_libs,$(TYPICAL_LIBS),typical)" \
 	    "$(call checks_top_libs,$(FAST_LIBS),fast)" --freeze-db build/eab_top/2_3_scan_swap.odb \
-	    --utilization 52 --ir-limit 2.0 --signoff-report build/signoff/eab_top/report.json \
+	    --utilization 52 --ir-limit 2.5 --signoff-report build/signoff/eab_top/report.json \
 	    --partition eab_link --partition-figures $(CHECKS)/eab_link/targets/figures.json --reserved-layer M7 \
 	    --out $(CHECKS)/eab_top/targets $(pending_option)
 
@@ -148,7 +148,7 @@ checks-test:
 	    signoff/checks/targets.py --level eab_link --db $(CHECKS)/tests/slvt_swap/6_final.odb \
 	    --func-sdc constraints/eab_link_func.sdc --shift-sdc constraints/eab_link_shift.sdc \
 	    --libs "$(SLOW_LIBS)" "$(TYPICAL_LIBS)" "$(FAST_LIBS)" --freeze-db $(CHECKS_LINK)/2_2_scan_swap.odb \
-	    --utilization 58 --ir-limit 1.0 --out $(CHECKS)/tests/targets)
+	    --utilization 58 --ir-limit 0.5 --out $(CHECKS)/tests/targets)
 	$(call expect_failure,flat_timing,worst setup -,$(CHECKS_PYTHON) signoff/checks/flat_timing.py \
 	    --top eab_link --netlist $(CHECKS_LINK)/6_final.v --spef $(CHECKS_LINK)/6_final.spef \
 	    --sdc tests/cases/checks_tight_clock.sdc constraints/eab_link_shift.sdc \
