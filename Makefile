@@ -3,6 +3,7 @@
 include flow/common/flow.mk
 include flow/eab_link/eab_link.mk
 -include flow/eab_top/eab_top.mk
+include flow/common/handoff.mk
 include signoff/checks/checks.mk
 
 .PHONY: model

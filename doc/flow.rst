@@ -538,3 +538,79 @@ been run yet.
 Note that the DRC deck runs on 36 of the die's 45 windows of 10 um, and
 ``--seed`` draws others. ASAP7 has no antenna rules and no LVS deck, so
 LVS traces metal and vias to the cells' pins and extracts no device.
+
+Hand-off
+--------
+
+``make handoff`` writes the views that chip integration takes, for both
+levels, into ``build/handoff/eab_link/`` and ``build/handoff/eab_top/``,
+and lists them in ``build/handoff/MANIFEST.txt``. It reads the final files
+that are there (``build/eab_link/6_final`` and ``build/eab_top_be/6_final``
+with their ``.odb``, ``.spef`` and ``.gds``) and never rebuilds them, so
+run ``make link-final`` and ``make top-final`` first. Each view is written
+in an OpenROAD session of its own on four threads, whatever ``NUM_CORES``
+says, and is written again only when the content of one of its inputs
+changes. The whole run takes about five minutes. The views are build
+products and are never committed.
+
+==========================  ===========================================  ==========================================
+File (LEVEL is the level)   Written by                                   Use
+==========================  ===========================================  ==========================================
+``LEVEL.gds``               copy of ``6_final.gds``                      stream-out, DRC and LVS of the chip
+``LEVEL.lef``               ``write_abstract_lef`` and the level's       placement and routing over the block
+                            openings (below)
+``LEVEL_slow.lib``,         ``write_timing_model``, one corner a         block timing at SS, TT and FF
+``LEVEL_typical.lib``,      session, on the final database and SPEF
+``LEVEL_fast.lib``
+``LEVEL.v``                 ``write_verilog``                            static timing and simulation
+``LEVEL_pg.v``              ``write_verilog -include_pwr_gnd``           LVS and supply checks
+``LEVEL.spef``              copy of ``6_final.spef``                     timing with the netlist at every corner
+``LEVEL_func.sdc``,         ``write_sdc`` of the mode's SDC, read on     the block's clocks, budgets and
+``LEVEL_shift.sdc``         the final database with its SPEF             exceptions in each mode
+``MANIFEST.txt``            ``flow/common/write_manifest.py``            size, SHA-1 and source of every file,
+                                                                         and ``git describe --always --dirty``
+==========================  ===========================================  ==========================================
+
+The partition's LEF and Liberty come from the scripts of ``make
+link-abstract`` (``write_abstract.tcl`` and ``write_views.tcl``), so they
+match ``build/eab_link/views/`` when both are written from the same final
+database. The top's Liberty is written by the same view step. It reads the
+hand-off's partition views and the SRAMs' typical view at every corner,
+and ``set_driving_cell`` does nothing in its session, because the top's
+SDC sets a driving cell on every input and ``write_timing_model`` would
+count it into every arc.
+
+The top's LEF blocks the whole of M1 to M6 and leaves each reserved M7
+band open. The opening is 16 nm wider than the band's blockage on each
+side, so that a minimum-width wire on the band's outer track keeps its
+0.032 um spacing to the obstruction. The step fails if the database holds
+another number of bands than ``reserved_bands``, or if any M7 wire, strap
+or pin of the top lies in an opening.
+
+The SDC files are written with propagated clocks after the SPEF is read at the
+slow and fast corners. A budget that counts from ``at_mean_arrival`` is
+written against the register clock pin nearest the mean arrival
+(``-reference_pin``), so the files no longer call that procedure. A budget
+against a clock that reaches no register of the level (the rx clocks and
+clk_cfg_out at the top) counts from the clock's edge at its port. The kit
+has one set of extraction rules, so one SPEF a level serves all three
+corners, and the manifest says so.
+
+The manifest writer fails, and writes no manifest, if a listed file is
+missing or empty, or if a level's folder holds a file that is not listed.
+``make handoff-test`` feeds it a hand-off with an empty and a missing
+file, and the abstract step a top with an M7 strap down the middle of its
+first band. Each must fail with its message.
+
+Note the following limits of the present views:
+
+* The top's Liberty holds the functional arcs only, and the AXI ports
+  have none. Their budgets count from clk_cfg_out, a clock defined on an
+  output port, and ``write_timing_model`` writes no arc against it. Time
+  the AXI interface with the SDC or flat.
+* The top's signal pins on M4 to M6 lie under the whole-layer
+  obstructions of their layers, as the partition's did before its pin
+  access strips (section Pins and abstract of the Kalamazoo-EAB link
+  partition document).
+* The top's GDS holds the SRAMs as empty cells, since the kit has no
+  layout for them.

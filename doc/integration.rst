@@ -1,0 +1,349 @@
+Kalamazoo-EAB integration notes
+===============================
+
+Kalamazoo-EAB is the egress deskew and reassembly buffer of one 400G
+fabric port. It takes one 106.25 Gb/s link from each of four switch
+planes, removes up to 300 ns of skew between them and delivers the cells
+to the packet buffer as 512-bit beats under credit flow control. You
+receive it as two hardened levels in ASAP7: eab_top, which you place in
+the chip, and eab_link, the link partition that eab_top already holds
+four times (u_link0 to u_link3, all in R0). You need the partition's
+views only to look inside eab_top, for example for flat timing, LVS or a
+merged GDS. The block is timed for 1.125 GHz at SS (0.63 V, 100 C), with
+hold also met at FF.
+
+This is a draft. Rows marked *from the release run* are filled in from
+the release run of both levels. Every other figure is a design value
+from the constraints, the sign-off limits or the floorplan, and the
+ports, formats and registers are those of the Kalamazoo-EAB interface
+document.
+
+Outline and pins
+----------------
+
+========  ==================  ==========================================
+Level     Outline (um)        Supply pins
+========  ==================  ==========================================
+eab_top   173.394 x 222.48    VDD and VSS on M7 straps, 0.544 um wide
+eab_link  89.856 x 42.12      VDD and VSS on M6 straps, 0.288 um wide
+========  ==================  ==========================================
+
+The eab_top pins stand on all four edges, 0.4 um deep. M4 and M5 pins are
+0.064 um wide and M6 pins 0.032 um (one wire).
+
+=====  ========  ===========================================================
+Edge   Layers    Ports, in order
+=====  ========  ===========================================================
+west   M4        rx_clkN, rxN_rst_n and rxN_data of each plane, at the
+                 height of the partition pin that each drives, plane 0 at
+                 the north
+east   M4, M6    from the north: eg_tag[5:0], eg_valid[3:0],
+                 eg_data[511:256], eg_credit, eg_data[255:0], at a 0.39 um
+                 pitch between the north and south strips
+north  M5        rst_core_n, clk_core at the centre, then clk_cfg_out,
+                 s_axi_aresetn and the AXI ports in interface order
+south  M5        scan_clk, scan_en, test_mode, then scan_in and scan_out of
+                 each chain in turn
+=====  ========  ===========================================================
+
+The eab_link pins face eab_top only. They stand on the west edge (rx_data,
+rx_clk, rx_rst_n) and the east edge (lnk outputs, clk_core, scan_clk,
+core_rst_n and the test ports), alternate between M4 and M6, and are
+0.8 um long. The outer 0.4 um of each pin edge is a pin access strip that
+the partition keeps free on M4 to M6 (Kalamazoo-EAB link partition
+document, section Pins and abstract).
+
+Clocks
+------
+
+Every clock enters at a pin except clk_cfg, which the block divides from
+clk_core, and clk_cfg_out, which it forwards to the AXI master. The block
+was timed with the uncertainties below, so the jitter of each clock that
+you deliver must fit within its setup uncertainty.
+
+=============  ===============  ==========  ===============  ==============================
+Clock          Entry            Period      Uncertainty,     Notes
+                                            setup / hold
+=============  ===============  ==========  ===============  ==============================
+clk_core       north, M5,       888.9 ps    27 / 8 ps        1.125 GHz, from the port PLL
+               centre
+rx_clk0..3     west, M4         1,204.7 ps  36 / 8 ps        830.08 MHz, recovered per plane,
+                                                             +-100 ppm, asynchronous
+clk_cfg        inside           1,777.8 ps  53 / 8 ps        clk_core divided by two
+clk_cfg_out    north, M5        1,777.8 ps  53 / 8 ps        clk_cfg forwarded, output
+scan_clk       south, M5        10 ns       300 / 8 ps       scan shift only
+=============  ===============  ==========  ===============  ==============================
+
+clk_core passes a root mux under its pin and an M7 trunk to the clock
+cluster at the die's mid-height, which gates it for each partition, each
+plane's deskew region and the merge. The block's own insertion, from the
+clk_core pin to its latest register, is limited to 595 ps at SS. The
+egress and credit budgets count from the mean arrival of clk_core at the
+block's registers, so you need that arrival to align your own clock.
+
+==============================================  ========  ========================
+Figure                                          Limit     Routed
+==============================================  ========  ========================
+clk_core insertion, latest register, SS         595 ps    *from the release run*
+clk_core mean register arrival, SS / TT / FF              *from the release run*
+clk_core spread over the four partition pins    25 ps     *from the release run*
+clk_cfg insertion, latest register, SS          714 ps    *from the release run*
+clk_cfg_out delay from the clk_core pin, SS/FF            *from the release run*
+rx_clkN insertion, SS                           350 ps    *from the release run*
+==============================================  ========  ========================
+
+The AXI4-Lite master must be clocked by clk_cfg_out, and it samples its
+inputs and launches its outputs on the rising edge. clk_cfg keeps running
+through a core reset, and its phase after one is known. Count as edge 1
+the first rising clk_core edge at which rst_core_n is low. clk_cfg_out is
+low after edge 3, rises at edge 4 and then toggles at every clk_core
+edge. This holds for a reset whose pin falls while clk_core runs. At
+power-up the divider starts in an unknown state, so the phase is known
+only after the first such reset.
+
+Resets
+------
+
+Each reset is asserted asynchronously at its pin and is sampled inside by
+a two-flop synchronizer on its own clock, since the block's flops have no
+asynchronous reset. The clock must run for the whole reset.
+
+===============  ========  ====================  ==============================================
+Reset            Clock     Minimum length        Clears
+===============  ========  ====================  ==============================================
+rst_core_n       clk_core  32 clk_core cycles    all clk_core logic: plane enables, release,
+                                                 deskew pointers, merge, credit counter (to its
+                                                 full count), error counters, the core side of
+                                                 each elastic buffer. The SRAM contents are kept.
+s_axi_aresetn    clk_cfg   8 clk_cfg cycles      the AXI4-Lite slave. Registers on clk_core are
+                                                 kept.
+rxN_rst_n        rx_clkN   16 rx_clkN cycles     the rx logic of partition N and, through a
+                                                 synchronized request, the read side of its
+                                                 elastic buffer
+===============  ========  ====================  ==============================================
+
+No port accepts a transfer while the logic behind it is in reset: the AXI
+ready outputs are low, eg_valid is 0000 from the third clk_core edge after
+rst_core_n falls, and eg_credit is ignored. Reset the packet buffer's
+credit state with rst_core_n.
+
+Interface budgets
+-----------------
+
+The budgets below are those of the functional SDC, which the sign-off
+limits repeat. An input delay is the time after the reference edge by
+which your logic must have settled the input at the pin (max), and before
+which it must not change it (min). An output delay is the part of the
+cycle that the block leaves to you from the pin to your register (max).
+Its min of 0 means that the block only keeps an output from changing
+before the reference edge, so the block's clock-to-output and your wire
+must cover the hold of your register. The reference is the register
+clock pin nearest the mean arrival of the clock at the block's registers,
+which the hand-off SDC names, or the clock's edge at its pin where the
+clock reaches no register of eab_top.
+
+=============================  ======  ============================  =================  ==============
+Ports                          Edge    Reference                     Delay, max / min   Driver, load
+=============================  ======  ============================  =================  ==============
+rxN_data[127:0]                west    rx_clkN at its pin            input 480 / 0 ps   BUFx4 (R)
+eg_credit                      east    clk_core, mean arrival        input 445 / 0 ps   BUFx4 (R)
+eg_data, eg_valid, eg_tag      east    clk_core, mean arrival        output 480 / 0 ps  10 fF
+s_axi inputs                   north   clk_cfg_out at its pin        input 710 / 0 ps   BUFx4 (R)
+s_axi outputs                  north   clk_cfg_out at its pin        output 710 / 0 ps  4 fF
+clk_cfg_out                    north                                                    4 fF
+s_axi_aresetn                  north   clk_cfg_out at its pin        input 710 / 0 ps   BUFx4 (R)
+rst_core_n, rxN_rst_n          north,  asynchronous                                     BUFx4 (R)
+                               west
+scan_out[15:0]                 south   scan_clk (shift)              output 4,000 / 0   4 fF
+scan_in, scan_en, test_mode    south   scan_clk (shift)              input 4,000 / 0    BUFx4 (R)
+=============================  ======  ============================  =================  ==============
+
+BUFx4 (R) is BUFx4_ASAP7_75t_R, the driver that the block assumes on every
+input. Inside the block, each reset is bounded to one period of its clock
+from the pin to its synchronizer, and its hold is not checked. In scan
+shift every other port is timed against scan_clk with 40% of its period
+(4,000 ps) outside, as tester data.
+
+Note that the rx data are taken on the rx clock as it arrives at the pin,
+while the partition captures them after its own insertion. Hold on these
+ports therefore rests on the partition's input padding.
+
+==================================================  ========================
+Figure                                              Routed
+==================================================  ========================
+worst setup slack at the rx, egress and AXI ports   *from the release run*
+worst hold slack at the rx data ports, FF           *from the release run*
+==================================================  ========================
+
+Egress and credits
+------------------
+
+Each good cell leaves as one beat. eg_data carries the four cell words,
+word i in eg_data[128*i+127:128*i], eg_valid has bit i set for each word
+that carries data (0000 is no beat), and eg_tag is the cell's source
+port. Beats of one slot group leave in sequence order, and slot groups
+leave in slot and frame order, but a group's beats need not be in
+consecutive cycles. There is no other flow control than the credits.
+
+The block sends a beat only while its credit counter is above zero, and
+each beat takes one credit. Each cycle in which eg_credit is high returns
+one credit. The counter holds at most 32 credits and restarts at 32 after
+rst_core_n. Your packet buffer must honour the following:
+
+* Never return more credits than the beats received since the last core
+  reset.
+* Keep the credit loop shorter than 40 clk_core cycles (45 ns), or the
+  block loses throughput.
+* Do not withhold credits for more than eight clk_core cycles at a time.
+  At the full skew of 300 ns between the planes, a longer pause overflows
+  the earliest plane's deskew buffer. Its entries are dropped and counted
+  in OVERFLOW, and the block aligns again on a later common frame.
+
+At full load the block delivers at least 424.0 Gb/s, the specification's
+goal, as long as the credits keep up.
+
+Power
+-----
+
+The block has one supply domain, VDD and VSS. Reach the eab_top M7 straps
+from your grid above M7. The straps run the height of the core in VDD and
+VSS pairs, 0.5 um apart and 0.5 um clear of each side of every reserved
+band (below). Inside, the top's M7 reaches each partition's M6 straps
+directly, and the SRAMs take their supply on M4 from the M5 straps.
+
+Each rail may lose 3% of its supply to static IR drop from the eab_top M7
+pins to every cell. eab_top keeps 2.5% and eab_link 0.5%. Your grid's
+drop to the M7 pins is not part of it. The IR analysis assumes the SRAM
+powers below, since the kit's SRAM views carry none.
+
+======================================  ====================================
+Figure                                  Value
+======================================  ====================================
+fakeram7_128x64 (16 deskew banks)       4.0 mW each, assumed
+fakeram7_256x32 (schedule)              2.0 mW, assumed
+eab_link power, SS                      *from the release run*
+eab_top power with four partitions      *from the release run*
+static IR drop in eab_link, VDD / VSS   limit 0.5%, *from the release run*
+static IR drop in eab_top, VDD / VSS    limit 2.5%, *from the release run*
+======================================  ====================================
+
+Reserved M7 bands
+-----------------
+
+A third of the M7 tracks over eab_top is left to the chip's cross-port
+buses, in ten vertical bands over the full die height (y = 0 to
+222.48 um). The M7 tracks stand at x = 0.016 + 0.064 k um, 2,709 of them,
+and each band holds 91 tracks (5.824 um), 910 tracks or 33.6% in all. The
+block uses no layer above M7.
+
+====  ====================  ====================
+Band  Blockage x (um)       Tracks x (um)
+====  ====================  ====================
+0     7.984 to 13.808       8.016 to 13.776
+1     25.328 to 31.152      25.360 to 31.120
+2     42.672 to 48.496      42.704 to 48.464
+3     60.016 to 65.840      60.048 to 65.808
+4     77.360 to 83.184      77.392 to 83.152
+5     94.704 to 100.528     94.736 to 100.496
+6     111.984 to 117.808    112.016 to 117.776
+7     129.328 to 135.152    129.360 to 135.120
+8     146.672 to 152.496    146.704 to 152.464
+9     164.016 to 169.840    164.048 to 169.808
+====  ====================  ====================
+
+The floorplan stage places the bands from the die width, which is frozen,
+so these positions hold for the release. The eab_top LEF leaves each band
+open on M7, 16 nm wider on each side than its blockage, so that a
+minimum-width wire on a band's outer track keeps its spacing. It
+obstructs the rest of M7 and all of M1 to M6.
+
+Scan
+----
+
+The block has 16 mux-scan chains on scan_in[15:0] and scan_out[15:0]. Each
+chain stays in one clock domain and needs no lockup latch. Every scan flop
+has only an inverted output, so a chain inverts at every flop. The scan
+check of the release run gives the length and polarity of each chain.
+
+==============  ==========================================  ======================
+Chains          Flops                                       Length
+==============  ==========================================  ======================
+0, 2, 4, 6      rx_clk flops of u_link0 to u_link3          2,979 each
+1, 3, 5, 7      clk_core flops of u_link0 to u_link3        193 each
+8               ungated clk_core flops                      *from the release run*
+9 to 12         deskew region of plane 0 to 3               *from the release run*
+13, 14          merge and egress, south and north half      *from the release run*
+15              clk_cfg flops                               *from the release run*
+==============  ==========================================  ======================
+
+In shift the tester holds the ports as follows.
+
+==============================  ============================================================
+Port                            Shift
+==============================  ============================================================
+test_mode                       1. Every clock mux selects scan_clk and every clock gate is
+                                open.
+scan_en                         1. Every scan flop takes its scan input.
+clk_core, rx_clk0..3            0
+scan_clk                        shift clock, at most 100 MHz
+scan_in[15:0], scan_out[15:0]   chain data, with 4,000 ps of each period outside the block
+other inputs                    free, timed as tester data
+==============================  ============================================================
+
+The root mux puts scan_clk on the clk_core trunk, so it reaches the
+partitions through their open regional gates. Each partition takes both
+its clk_core and its scan_clk pin from its own clk_core branch, and both
+pins see one arrival. clk_cfg_out forwards scan_clk in shift. In
+functional mode hold test_mode and scan_en at 0. scan_clk may then be held
+at 0, and each scan_out is 0.
+
+Note that only shift is constrained. The block defines no capture mode.
+
+Estimates
+---------
+
+The kit's SRAMs (fakeram7_128x64 and fakeram7_256x32) have a typical view
+only, with no layout. Every view of eab_top that times through an SRAM
+therefore rests on the typical model, which the SDC derates by 10% each
+way instead of 5%. Treat these as estimates:
+
+* the SS and FF Liberty of eab_top (the TT Liberty is at the SRAMs' own
+  corner)
+* the routed timing and clock figures of eab_top at SS and FF
+* the IR drop and power of eab_top, which use the assumed SRAM powers
+
+The GDS of eab_top holds the SRAMs as empty cells, so you must merge the
+SRAM layout of your library. The eab_link views hold no SRAM.
+
+Hand-off views
+--------------
+
+``make handoff`` writes every view below from the final database of each
+level, into ``build/handoff/eab_top/`` and ``build/handoff/eab_link/``.
+``build/handoff/MANIFEST.txt`` gives each file's size and SHA-1, the
+database that it came from and the commit. LEVEL stands for eab_top or
+eab_link.
+
+==========================================  ==============================================================
+File                                        Use
+==========================================  ==============================================================
+``LEVEL.gds``                               layout, eab_top with the four partitions merged
+``LEVEL.lef``                               abstract with pins and obstructions: in eab_top M1 to M6 and
+                                            M7 outside the reserved bands, in eab_link M1 to M6 with the
+                                            pin access strips open on M4 to M6
+``LEVEL_slow.lib``, ``_typical.lib``,       timing at SS, TT and FF. eab_top's hold functional arcs only,
+``_fast.lib``                               and its AXI ports carry none, so time them with the SDC or flat.
+``LEVEL.v``                                 routed netlist, filler and tap cells included. eab_top
+                                            instances eab_link, whose netlist is ``eab_link.v``.
+``LEVEL_pg.v``                              routed netlist with the supply pins, for LVS
+``LEVEL.spef``                              parasitics for SS, TT and FF, from the kit's one set of
+                                            extraction rules. Read the partition's under each u_linkN.
+``LEVEL_func.sdc``, ``LEVEL_shift.sdc``     clocks, budgets and exceptions of each mode, with the
+                                            budgets resolved to named register clock pins
+==========================================  ==============================================================
+
+Note that the eab_top pins on M4 to M6 lie under the whole-layer
+obstructions of their layers in the abstract. The partition's pins lay
+under such obstructions before they had access strips, and the top's
+router then found no access point on them, so check the pin access of
+your router early.
