@@ -409,26 +409,124 @@ where it stands.
 Surviving mutants
 -----------------
 
-The CI run on commit d0b7e53 (``signoff run --only
-lock,design,bench,mutants`` on both levels) caught 90% of the overall draw
-and 90% of the control draw at each level. The mutants that survived it are
-listed below. Each is a weakness of the testbench that still needs a
-sharper test.
+The figures below come from ``signoff run signoff/eab_top.toml --only
+design,bench,coverage,mutants`` and the same command for
+``signoff/eab_link.toml``, both run on the working tree, in which each
+partition's scan_clk is driven from its own clk_link branch. At the top
+level the testbench caught 29 of 30 mutants in the overall draw and 19 of
+20 in the control draw. At the partition level it caught 27 of 30 and 18
+of 20. Every run passed with no mutant on.
 
-=====  =======  ==========================================================================
-Level  Draw     Surviving change
-=====  =======  ==========================================================================
-top    overall  one 16-bit partial marker compare of plane 3 stuck at a match
-top    overall  the AXI slave's idle state misread when it clears RDATA between requests
-top    overall  the count of held edges after a plane is enabled starting at 2 instead of 0
-top    control  the spacing of lock-lost event pulses on plane 1 ignored
-top    control  the header-error event clear of plane 0 held by the elastic clear handshake
-link   overall  the rx reset no longer clearing the elastic buffer's write side
-link   overall  the marker-error event crossing not cleared by the core reset or hold
-link   overall  the read side's wait for the parked write pointer skipped
-link   control  the write side's clear acknowledge taken early
-link   control  the core reset no longer clearing the read side's valid flag
-=====  =======  ==========================================================================
+The five survivors of each level in the CI run were first reproduced on
+the working tree, and are answered as follows. A partition file was added
+to the top's list during the final partition run, which moved its draw by
+one mutant: the wait for the parked pointer is mutant 26 there (25 before),
+and mutant 21 joined the survivors.
 
-Most of them sit in the clear handshake of the elastic buffer, which the
-reset runs reach only at a few phases of the two clocks.
+=====  ======  ===========================================================  ===================================
+Level  Mutant  Change                                                       Answer
+=====  ======  ===========================================================  ===================================
+top    13      the piece 1 compare at byte offset 11 of plane 3's marker    caught by test=planes
+               search stuck at a match
+top    18      the AXI slave taking its response state for idle, so RDATA   caught by test=axi
+               is cleared while RVALID waits
+top    20      plane 2's enable and disable steps counted from 2            not caught, timing only
+top    97      the spacing of lock-lost pulses on plane 1 ignored           equivalent
+top    102     the header-error count of plane 0 cleared by core_hold       caught by test=resets case=together
+               alone, not only while the write side is stopped
+link   7       the rx reset no longer stopping the elastic write side       caught by test=resets case=alone
+link   20      the marker-error copy loaded outside holds and stepped in    equivalent
+               them
+link   21      rx_park raised before the clear acknowledge                  equivalent
+link   26      the read side released without waiting for the parked        not caught, needs a stopped rx clock
+               write pointer
+link   92      the write side's clear acknowledge taken one cycle early     not caught, timing only
+link   107     the core reset no longer clearing read_valid                 equivalent at the top
+=====  ======  ===========================================================  ===================================
+
+The new cases are these:
+
+* In test=planes, each plane that hunts past near markers also sees 64
+  pairs of near markers, 1,027 words apart, one pair for every part at
+  every byte offset. A compare that always matches would verify on its
+  pair and lock two frames early, which the hunt's lock check fails.
+* Every AXI read checks that RDATA and RRESP hold from RVALID until the
+  handshake, and test=axi holds RREADY back for 24 to 33 cycles on an ID
+  read and three schedule reads.
+* test=resets case=together runs planes 0 and 1 in lockstep (one clock
+  phase, byte offset and skew), then disables and enables both eight times
+  within a frame whose cells all carry bad headers. Each enable clears both
+  elastic buffers, and the four link counters of the two planes must then
+  read alike. The run also checks that some header errors were counted.
+* test=resets case=alone stretches the gap before one marker of plane 0 to
+  20 idle words, the longest burst that the idle crossing counts exactly,
+  and asserts rx0_rst_n 12 words into the frame. The read side sends at
+  most one pulse every four clk_core cycles and holds within four rx cycles
+  plus five clk_core cycles of the pin, so IDLE_WORDS may count at most the
+  pulses that fit between the first idle word and that point (14 in the
+  run, 9 counted). Without the write-side stop all 20 are counted.
+* test=credits places five header errors on every plane while all planes
+  are disabled, clears the counters and counts the link events from the
+  enable, so that events of a disabled plane must not appear after it.
+
+The remaining survivors are argued here.
+
+Mutant 97 (top) changes a pulse only when a step of the lock-lost count is
+pending while the spacing counter runs, that is within three cycles of the
+previous pulse. A lock loss needs a lock first, which takes two markers, and
+then four missed markers, so two lock losses are at least five frames
+apart. Every hold forces the spacing to zero and copies the count, in the
+design and in the mutant alike. No reachable input gives two pending steps,
+so the mutant changes no output.
+
+Mutant 20 (link) loads core_code from the synchronized count outside holds
+and steps it once a cycle inside them. Outside a hold it sends the same
+pulse as the design for every step that comes more than four cycles after
+the last one, and marker errors come at most once a frame. Inside a hold
+the spacing is zero, so core_code steps towards the synchronized count on
+every edge. Every hold of the partition lasts at least five core edges (four
+held edges of the enable sequence and one more with core_hold set), and
+from the third of them the synchronizer shows the fresh count. A 2-bit
+Gray count is at most three steps from any value, so core_code equals the
+count when the hold ends, as the design's copy does.
+
+Mutant 107 (link) lets read_valid take read_enable on the first edge of a
+partition core reset. The partition's core_rst_n is plane_enable, so that
+word reaches the deskew channel on an edge where plane_hold is already set
+(or the core reset itself), and the channel and the plane's idle count
+discard it. core_hold is set on the same first edge, so read_valid is low
+from the next one. The mutant is visible at the partition's pins but at no
+port of the top, where the partition is used.
+
+Mutant 20 (top) starts the count of enable and disable steps at 2, so
+plane_enable rises at w + 4 instead of w + 6 and the gate closes two cycles
+early (Kalamazoo-EAB control, Plane enable sequence). The partition
+still takes two held resets and then a cycle with core_hold set, which is
+enough to clear the read side and copy the event counts with a fresh
+synchronizer. The only difference is that the enable and the disable take
+effect two cycles earlier. The testbench would need the cycle of the CTRL
+write in the core to see it, and the contract gives only bounds there.
+
+Mutant 21 (link) raises rx_park in the first cycle that the stopped write
+side sees core_hold, one cycle before rx_cleared and while rx_stop is
+still set. Writes wait for both flags low, the read side holds while it
+sees rx_stop, and rx_stop falls on the same edge as in the design, after
+which both flags agree. The mutant changes no output.
+
+Mutant 92 (link) lets the write side raise rx_park in the same cycle that
+it moves the pointer to the start code, one rx cycle before the design
+does. The pointer and rx_park still reach the read side together, so the
+read side releases one rx cycle earlier and delivery resumes at the same
+marker, unless that marker arrives in exactly that cycle. No run resolves
+the clear handshake to one rx cycle.
+
+Mutant 26 (link) releases the read side as soon as rx_stop is clear. It
+differs from the design only when the write side cannot answer a hold,
+that is when the plane's recovered clock is stopped during a partition
+core reset. The read side then replays the stale entries from the start
+code up to the frozen write pointer, at most 13 words written just before
+the stop. Unless a marker is among them, the deskew channel makes no frame
+record from them and nothing reaches the egress, and the plane's idle count
+only restarts a few cycles later. A test would have to stop the clock just
+after a marker with the write pointer at a known place, which the ports do
+not show, so this survivor stays open.

@@ -274,8 +274,11 @@
   task automatic axi_read_full(input bit [11:0] address, input int response_delay,
                                output bit [31:0] data, output bit [1:0] response,
                                output real accepted_ns, output real done_ns);
-    int cycle;
-    bit fire;
+    int        cycle;
+    bit        fire;
+    bit        offered;
+    bit [31:0] offered_data;
+    bit [1:0]  offered_response;
     cycle = 0;
     response = 2'b11;
     data = '0;
@@ -302,9 +305,23 @@
     s_axi_arvalid = 1'b0;
     accepted_ns = $realtime;
     cycle = 0;
+    offered = 0;
     forever begin
       s_axi_rready = cycle >= response_delay;
       #0.1;
+      // RDATA and RRESP must hold from RVALID until the handshake
+      if (s_axi_rvalid === 1'b1) begin
+        if (!offered) begin
+          offered = 1;
+          offered_data = s_axi_rdata;
+          offered_response = s_axi_rresp;
+        end else if (s_axi_rdata !== offered_data || s_axi_rresp !== offered_response) begin
+          fail($sformatf("read of %03h changed RDATA %08h to %08h or RRESP %b to %b while RVALID waited", address,
+                         offered_data, s_axi_rdata, offered_response, s_axi_rresp));
+          offered_data = s_axi_rdata;
+          offered_response = s_axi_rresp;
+        end
+      end
       if (s_axi_rvalid === 1'b1 && s_axi_rready) begin
         data = s_axi_rdata;
         response = s_axi_rresp;

@@ -31,6 +31,22 @@
       check(tx[p].gaps_over_four == 0, $sformatf("plane %0d sent more than four idle words between frames", p));
   endfunction
 
+  // Fault a run of cells that a plane has not sent yet, starting a number of cells ahead.
+  function automatic void fault_ahead(int plane, int ahead, int count, cell_fault_t kind);
+    longint frame;
+    int     slot;
+    frame = tx[plane].frame;
+    slot = tx[plane].word / 4 + ahead;
+    for (int i = 0; i < count; i++) begin
+      if (slot >= SLOTS) begin
+        frame++;
+        slot -= SLOTS;
+      end
+      traffic.fault[eab_traffic::cell_key(plane, frame, slot)] = kind;
+      slot++;
+    end
+  endfunction
+
   // First frame index that no plane has started yet.
   function automatic longint unsent_frame();
     longint latest;
@@ -453,6 +469,9 @@
       sb.set_mode(p, FLEX);
     credit_hold = 1;
     reg_write(12'h004, 32'h0);
+    // header errors while the planes are off must not be counted after the enable
+    for (int p = 0; p < 4; p++)
+      fault_ahead(p, 8, 5, CELL_HEC);
     wait_core(400);
     earlier = beats_total;
     credit_cap = beats_since_reset - 7;
@@ -471,7 +490,9 @@
     wait_core(40);
     expect_reg(12'h00C, 32'd32, "CREDITS with every credit returned");
 
+    clear_counters();
     enable_planes(4'hF, "credits");
+    link_counts_from_enable(4'hF);
     wait_frames(1, 130, "traffic after the enable");
     reg_read(12'h00C, value);
     check(value[31:6] == 0, "CREDITS has bits above 5 set");
@@ -528,6 +549,15 @@
         check(response == 2'b00 && value[31:15] == sb.schedule[slot][31:15],
               $sformatf("slot %0d read %08h, expected %08h in bits 31 to 15", slot, value, sb.schedule[slot]));
       end
+
+    // RREADY comes long after RVALID, so the slave must hold RDATA through several cycles
+    note("axi: RREADY held back after RVALID");
+    for (int i = 0; i < 4; i++) begin
+      slot = (sb.slot + 140 + 5 * i) % SLOTS;
+      axi_read_full(i == 0 ? 12'h000 : slot_address(slot), 24 + 3 * i, value, response, accepted_ns, done_ns);
+      check(response == 2'b00 && (i == 0 ? value == ID_VALUE : value[31:15] == sb.schedule[slot][31:15]),
+            $sformatf("read with RREADY held back returned %08h, answered %b", value, response));
+    end
 
     note("axi: read and write pending in one cycle");
     slot = (sb.slot + 128) % SLOTS;
@@ -900,6 +930,17 @@
       for (int i = 0; i < 3; i++)
         traffic.splice(p, first + 2, 202 + 411 * i, near_marker(p, flips[(p + i) % 4], tx[p].number(first + 2)));
 
+      // Pair near markers of every part at every offset, 1,027 words apart. A compare that always
+      // matches one part at one offset would lock on its pair.
+      for (int combo = 0; combo < 64; combo++) begin
+        int        shift;
+        bit [15:0] flip;
+        shift = (combo / 4 - offsets[p] + 16) % 16;
+        flip = 16'h1 << ((5 * combo + p) % 16);
+        traffic.splice(p, first, 640 + 2 * combo, near_marker(combo % 4, flip, tx[p].number(first)), shift);
+        traffic.splice(p, first + 1, 642 + 2 * combo, near_marker(combo % 4, flip, tx[p].number(first)), shift);
+      end
+
       repeat (16) @(posedge link_clk[p]);
       #0.3;
       rx_rst_n[p] = 1'b1;
@@ -1088,6 +1129,8 @@
     wait_position(target + 4, 130, "frames after the rx reset");
     check_counters("resets, after rx2_rst_n");
 
+    idle_burst_reset(0);
+
     note("resets: rst_core_n alone, with credits outstanding and a write in flight");
     credit_hold = 1;
     wait_credit_stall(400);
@@ -1137,6 +1180,53 @@
     expect_running("after the core reset");
   endtask
 
+  // Twenty idle words in a row, then an rx reset 12 words into the next frame. The read side sends
+  // one idle pulse every four clk_core cycles at most, and holds from four rx cycles plus five
+  // clk_core cycles after the pin falls, so the pulses still pending then must be dropped.
+  task automatic idle_burst_reset(int plane);
+    longint    frame;
+    longint    join_frame;
+    int        seen_idle;
+    int        earlier;
+    int        bound;
+    real       first_idle_ns;
+    real       reset_ns;
+    real       hold_ns;
+    bit [31:0] value;
+
+    note($sformatf("resets: rx%0d_rst_n just after 20 idle words in a row", plane));
+    wait_quiet();
+    clear_counter(plane, IDLE_WORDS);
+    frame = tx[plane].frame;
+    seen_idle = tx[plane].events[IDLE_WORDS].size();
+    sb.set_mode(plane, FLEX);
+    tx[plane].skew_ns += 19.5 * LINK_PERIOD_NS;
+    while (!(tx[plane].frame == frame + 1 && tx[plane].word >= 12))
+      @(posedge link_clk[plane]);
+    reset_ns = $realtime;
+    rx_assert(plane);
+    check(tx[plane].events[IDLE_WORDS].size() - seen_idle >= 20,
+          $sformatf("plane %0d sent %0d idle words before its marker, 20 wanted", plane,
+                    tx[plane].events[IDLE_WORDS].size() - seen_idle));
+    first_idle_ns = tx[plane].events[IDLE_WORDS][seen_idle];
+    repeat (16) @(posedge link_clk[plane]);
+    #0.3;
+    rx_rst_n[plane] = 1'b1;
+    wait_core(200);
+
+    hold_ns = reset_ns + 4.0 * rx_period_ns[plane] + 5.0 * core_period_ns;
+    earlier = tx[plane].count_events(IDLE_WORDS, clear_from_ns[plane][IDLE_WORDS] - EVENT_LATENCY_NS,
+                                     first_idle_ns - 0.001);
+    bound = earlier + int'($floor((hold_ns - first_idle_ns) / (4.0 * core_period_ns))) + 1;
+    reg_read(counter_address(plane, IDLE_WORDS), value);
+    note($sformatf("resets: IDLE_WORDS of plane %0d read %0d after the burst and the rx reset, at most %0d allowed",
+                   plane, value[15:0], bound));
+    check(value[15:0] <= bound, $sformatf("IDLE_WORDS of plane %0d read %0d, the rx reset allows at most %0d",
+                                          plane, value[15:0], bound));
+    counter_unsure[plane][IDLE_WORDS] = 1;
+    wait_join(plane, 6, join_frame, tx[plane].frame + 4);
+  endtask
+
   task automatic rx_release(int plane, int cycles);
     repeat (cycles) @(posedge link_clk[plane]);
     #0.3;
@@ -1148,7 +1238,10 @@
 
     watchdog_ns = 80000.0;
     make_planes(250.0, 16'h5000);
-    set_skews(10.0, 0.0, 33.0, 21.0);
+    // planes 0 and 1 see the same clock, byte offset and frames, so their links run in lockstep
+    rx_phase_ns[1] = rx_phase_ns[0];
+    tx[1].byte_offset = tx[0].byte_offset;
+    set_skews(0.0, 0.0, 33.0, 21.0);
     bring_up(4'hF);
     wait_position(sb.frame + 1, 60, "mid-traffic");
 
@@ -1186,6 +1279,57 @@
     wait_frames(1, 130, "a clean frame");
     check_counters("resets together");
     expect_running("after every reset");
+
+    lockstep_toggles();
+  endtask
+
+  // Disable and enable planes 0 and 1 eight times while every cell of theirs has a bad header.
+  // Each enable clears the elastic buffers, and the lockstep links must count alike.
+  task automatic lockstep_toggles();
+    string     names [4] = '{"LINK_HEC_ERR", "MARKER_ERR", "LOCK_LOSS", "IDLE_WORDS"};
+    longint    frame;
+    longint    join_frame;
+    bit [31:0] counts [2];
+    int        header_errors;
+
+    frame = unsent_frame() + 1;
+    note($sformatf("resets: planes 0 and 1 in lockstep, disabled and enabled eight times in frame %0d", frame));
+    for (int p = 0; p < 2; p++)
+      for (int k = 0; k < SLOTS; k++)
+        traffic.fault[eab_traffic::cell_key(p, frame, k)] = CELL_HEC;
+    while (!(tx[0].frame == frame - 1 && tx[0].word >= 480))
+      wait_core(1);
+    clear_counters(4'b0011);
+    while (!(tx[0].frame == frame && tx[0].word >= 40))
+      wait_core(1);
+    sb.set_mode(0, FLEX);
+    sb.set_mode(1, FLEX);
+    for (int i = 0; i < 8; i++) begin
+      reg_write(12'h004, 32'b1100);
+      wait_core(20 + 7 * i);
+      reg_write(12'h004, 32'hF);
+      wait_core(30 + 5 * i);
+    end
+    while (!(tx[0].frame == frame + 1 && tx[0].word >= 480))
+      wait_core(1);
+    for (int c = 0; c < 4; c++) begin
+      for (int p = 0; p < 2; p++)
+        reg_read(counter_address(p, c), counts[p]);
+      note($sformatf("resets: %s of planes 0 and 1 read %0d and %0d after the toggles", names[c], counts[0][15:0],
+                     counts[1][15:0]));
+      check(counts[0] == counts[1], $sformatf("%s of lockstep planes 0 and 1 read %0d and %0d", names[c],
+                                              counts[0][15:0], counts[1][15:0]));
+      if (c == LINK_HEC_ERR)
+        header_errors = counts[1][15:0];
+    end
+    check(header_errors > 0, "no header error was counted between the toggles");
+    wait_join(0, 4, join_frame);
+    wait_join(1, 4, join_frame);
+    wait_frames(1, 130, "traffic after the toggles");
+    clear_counters();
+    wait_frames(1, 130, "a clean frame after the toggles");
+    check_counters("resets together, after the toggles");
+    expect_running("after the lockstep toggles");
   endtask
 
   task automatic resets_random();
