@@ -127,9 +127,8 @@ Target                                 Limit           Measured as
 clk_core insertion                     595 ps          latest register clock pin, partition flops as the
                                                        top's arrival at the partition pin plus the
                                                        partition's own insertion, slow corner
-clk_core skew, block-wide              100 ps          latest late arrival less earliest early arrival
-                                                       over the same registers
-clk_core skew, in a partition          80 ps           the same, over the partition's own registers
+clk_core skew, in a partition          80 ps           latest late arrival less earliest early arrival
+                                                       over the partition's own registers
 clk_core spread over partition pins    25 ps           late arrivals at the four clk_core pins, every
                                                        corner
 rx_clk insertion and skew              350 ps, 80 ps   as for clk_core, from the rx_clkN port
@@ -163,9 +162,9 @@ Note the following rules behind these figures:
   It is clocked early on purpose so that clk_cfg stays within 714 ps.
 - SRAM clock pins are not counted as flops, and a partition's flops are
   counted through its pin.
-- Skew includes the 5% OCV of the SDC, with no credit for the common
-  clock path. The script prints the figure on late arrivals alone beside
-  it.
+- The skew in a partition and the rx_clk skew include the 5% OCV of the
+  SDC, with no credit for the common clock path. The script prints the
+  figure on late arrivals alone beside each.
 - A false path leaves an enable without a check, and a multicycle path or
   a max delay moves its capture edge, so either fails the enable target.
 - The utilization of the final database is printed beside the floorplan
@@ -173,6 +172,19 @@ Note the following rules behind these figures:
 - The clock-tree slew is judged only if the SDC of a mode sets
   ``set_max_transition -clock_path``. Neither level's SDC does so now,
   and sign-off's own clock-slew check (60 ps at typical) stands.
+
+The block-wide clk_core skew (100 ps) is judged by the flat timing check,
+because it needs the clock paths of both levels in one timing graph. Its
+func sessions at the slow and fast corners read every clk_core register
+of the top and of the four partitions, with the SDC's 5% derates. For each
+pair of registers, the late arrival at one less the early arrival at the
+other is reduced by the late less the early arrival at the deepest clock
+pin that both paths share, which is the common-path pessimism that OpenSTA
+removes on a path between them. The skew is the largest of these over all
+pairs at the worse corner. The divider is left out as above, and so are the
+SRAM clock pins, whose figure the session log gives apart. The check prints
+the spread of the late arrivals alone beside the skew, with the registers
+and regional gates that set each figure.
 
 Flat timing
 -----------
@@ -183,8 +195,9 @@ kit's Liberty for the corner, the SRAMs' view, the partition's final
 netlist and the top's, links eab_top, reads the top's SPEF and the
 partition's SPEF under each instance (``read_spef -path u_linkN``), and
 then the top's SDC of the mode with clocks propagated. The check passes if
-setup and hold slack are at least 0 in every session. The worst paths of
-each session are kept beside its log.
+setup and hold slack are at least 0 in every session and the block-wide
+clk_core skew meets its target (see Targets). The worst paths of each
+session are kept beside its log.
 
 Two things are added to the top's SDC in these sessions:
 
@@ -218,8 +231,9 @@ Keys                            Check
 ==============================  ===========================================================
 scan_flush_LEVEL                scan shift simulation of a level
 reset_x_LEVEL_rtl, _netlist     reset check of a level's RTL or final netlist
-NAME_link, NAME_top             targets, for example clk_core_skew_top or ir_drop_link
+NAME_link, NAME_top             targets, for example clk_core_insertion_top or ir_drop_link
 flat_timing                     flat timing of the whole block
+clk_core_skew_top               block-wide clk_core skew, from flat timing
 ==============================  ===========================================================
 
 Bad inputs
@@ -240,6 +254,9 @@ checks_slvt_swap.tcl           targets       every logic cell of the partition s
                                              "SLVT share ... missed"
 checks_tight_clock.sdc         flat_timing   200 ps more setup uncertainty on clk_core, a negative
                                              worst setup
+checks_late_clock_leaf.sdc     flat_timing   the leaf buffer of one clk_core register derated by 10
+                                             late, judged against the partition's 80 ps,
+                                             "clk_core skew ... missed"
 =============================  ============  ===========================================================
 
 Results on the present databases
@@ -261,16 +278,17 @@ reset check, netlist            eab_link    pass, 416 samples, none unknown
 reset check, RTL                eab_top     pass, 412 samples, none unknown
 reset check, netlist            eab_top     pass, 412 samples, none unknown
 targets                         eab_link    pass, every target met
-targets                         eab_top     open, block-wide skew and IR drop missed
+targets                         eab_top     open, IR drop missed
 flat timing, partition alone    eab_link    pass, +70.2 ps setup, +7.4 ps hold, as sign-off
-flat timing                     eab_top     open, hold missed at the fast corner and in shift
+flat timing                     eab_top     open, hold missed at the fast corner and in shift,
+                                            clk_core skew missed
 ==============================  ==========  ====================================================
 
 =====================================  ==================  ========================  ==========
 Target                                 eab_link 6_final    eab_top 6_final           Limit
 =====================================  ==================  ========================  ==========
 clk_core insertion                     205.6 ps            586.5 ps                  595 ps
-clk_core skew (late arrivals alone)    37.1 ps (11.5)      211.4 ps (144.6)          80, 100 ps
+clk_core skew (late arrivals alone)    37.1 ps (11.5)                                80 ps
 clk_core spread over partition pins                        2.7 ps                    25 ps
 rx_clk insertion                       217.6 ps            220.1 ps                  350 ps
 rx_clk skew (late arrivals alone)      35.3 ps (6.4)       35.5 ps                   80 ps
@@ -301,6 +319,22 @@ sign-off run, timed against the partition's views, misses by 87.6 ps. The
 func hold miss at the fast corner is inside the AXI slave on clk_cfg, and
 the shift misses are inside the partitions, from rx_clk registers to the
 clk_core synchronizers.
+
+The block-wide clk_core skew over 9,780 registers (772 of them in the
+partitions) misses its target at both corners:
+
+======  =========  ===================  ===========================
+Corner  Skew (ps)  Late arrivals alone  Credit at the common pin
+======  =========  ===================  ===========================
+slow    180.1      144.6 ps             31.4 ps at clk_cluster4456
+fast    126.3      105.1 ps             16.6 ps at clk_cluster4456
+======  =========  ===================  ===========================
+
+The latest register is u_planes.u_plane3.idle_cycles[4] on the ungated
+clock, and the earliest is in u_deskew0 behind u_gate_deskew0
+(record_valid at the slow corner, read_register[46] at the fast corner).
+No partition register sets either figure. The same figures without the
+credit are 211.4 ps and 142.9 ps.
 
 Not checked
 -----------

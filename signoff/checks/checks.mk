@@ -78,7 +78,8 @@ checks-targets-top:
 
 # Flat timing
 # The partition alone is a smoke run of the script. The whole block reads
-# the partition's netlist and SPEF under each of its four instances.
+# the partition's netlist and SPEF under each of its four instances, and
+# its clk_core skew is judged there against the block's 100 ps.
 checks-flat-link:
 	$(CHECKS_PYTHON) signoff/checks/flat_timing.py --top eab_link --netlist $(CHECKS_LINK)/6_final.v \
 	    --spef $(CHECKS_LINK)/6_final.spef --sdc constraints/eab_link_func.sdc constraints/eab_link_shift.sdc \
@@ -106,7 +107,11 @@ checks:
 
 # Full sign-off
 # Every level is built to GDS, then both sign-off runs and the checks run,
-# and the pending list is brought up to date with their figures.
+# and the pending list is brought up to date with their figures. The runs
+# record their figures in runs/signoff.csv unless make is given
+# SIGNOFF_RECORD= (empty).
+SIGNOFF_RECORD ?= --record
+
 signoff:
 	$(CHECKS_MAKE) link-final
 	$(CHECKS_MAKE) link-abstract
@@ -114,8 +119,8 @@ signoff:
 	@$(CHECKS_MAKE) -n top-final > /dev/null 2>&1 || { echo "signoff: make has no target top-final for the top's GDS"; exit 1; }
 	$(CHECKS_MAKE) top-final
 	@failed=""; \
-	signoff run signoff/eab_link.toml --out build/eab_link/signoff || failed="$$failed eab_link"; \
-	signoff run signoff/eab_top.toml || failed="$$failed eab_top"; \
+	signoff run signoff/eab_link.toml --out build/eab_link/signoff $(SIGNOFF_RECORD) || failed="$$failed eab_link"; \
+	signoff run signoff/eab_top.toml $(SIGNOFF_RECORD) || failed="$$failed eab_top"; \
 	$(CHECKS_MAKE) checks CHECKS_PENDING=signoff/pending || failed="$$failed checks"; \
 	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
 	echo "signoff: every level and every check passed"
@@ -153,4 +158,8 @@ checks-test:
 	    --top eab_link --netlist $(CHECKS_LINK)/6_final.v --spef $(CHECKS_LINK)/6_final.spef \
 	    --sdc tests/cases/checks_tight_clock.sdc constraints/eab_link_shift.sdc \
 	    --libs "$(SLOW_LIBS)" "$(FAST_LIBS)" --out $(CHECKS)/tests/flat_timing)
+	$(call expect_failure,flat_skew,clk_core skew .* missed,$(CHECKS_PYTHON) signoff/checks/flat_timing.py \
+	    --top eab_link --netlist $(CHECKS_LINK)/6_final.v --spef $(CHECKS_LINK)/6_final.spef \
+	    --sdc tests/cases/checks_late_clock_leaf.sdc constraints/eab_link_shift.sdc \
+	    --libs "$(SLOW_LIBS)" "$(FAST_LIBS)" --skew-limit 80 --out $(CHECKS)/tests/flat_skew)
 	@echo "checks-test: every check failed on its bad input"

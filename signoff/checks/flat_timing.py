@@ -13,6 +13,9 @@ HERE = os.path.dirname(os.path.abspath(__file__))
 CORNERS = ["slow", "fast"]
 MODES = ["func", "shift"]
 
+# Block-wide clk_core skew in ps
+CLK_CORE_SKEW_BLOCK = 100.0
+
 
 def main():
     parser = argparse.ArgumentParser()
@@ -25,15 +28,27 @@ def main():
     parser.add_argument("--partition-spef")
     parser.add_argument("--partition-sdc", nargs=2, metavar=("FUNC", "SHIFT"))
     parser.add_argument("--instances", nargs="*", default=[])
+    parser.add_argument("--skew-limit", type=float,
+                        help=f"clk_core skew limit in ps, {CLK_CORE_SKEW_BLOCK:.0f} when partitions are read")
     parser.add_argument("--out", required=True)
     parser.add_argument("--pending")
     arguments = parser.parse_args()
     os.makedirs(arguments.out, exist_ok=True)
     key = "flat_timing"
+    skew_limit = arguments.skew_limit
+    if skew_limit is None and arguments.instances:
+        skew_limit = CLK_CORE_SKEW_BLOCK
+
+    # The whole block's skew has its own pending row, and a level timed
+    # alone reports a missed skew under flat_timing.
+    skew_key = "clk_core_skew_top" if arguments.instances else key
 
     def give_up(text):
         if arguments.pending:
-            update_pending(arguments.pending, {key}, [(key, text)], CHECK)
+            rows = [(key, text)]
+            if skew_key != key:
+                rows.append((skew_key, f"not measured: {text}"))
+            update_pending(arguments.pending, {key, skew_key}, rows, CHECK)
         fail(CHECK, text)
 
     # Check the inputs
@@ -69,6 +84,7 @@ def main():
 
     # Collect the results
     results = []
+    skews = {}
     for mode, corner, log, process in sessions:
         try:
             status = process.wait(timeout=3600)
@@ -83,20 +99,56 @@ def main():
         setup, tns, hold = (float(value) for value in match.groups())
         results.append((mode, corner, setup, tns, hold))
         say(CHECK, f"{arguments.top}: {mode} {corner}: setup {setup:.1f} ps (TNS {tns:.1f}), hold {hold:.1f} ps")
+        if mode != "func":
+            continue
+        skew = re.search(rf"flat_timing: skew func {corner} (\S+) late (\S+) \[(.*?)\] early (\S+) \[(.*?)\] "
+                         rf"common (\S+) credit (\S+)", text)
+        spread = re.search(rf"flat_timing: spread func {corner} (\S+) latest (\S+) \[(.*?)\] "
+                           rf"earliest (\S+) \[(.*?)\]", text)
+        if skew is None or spread is None:
+            give_up(f"sta gave no clk_core skew at {corner}, see {log}")
+        skews[corner] = (float(skew.group(1)), float(spread.group(1)), skew.groups()[1:], spread.groups()[1:])
 
-    # Judge
+    # Report
     print(f"\n{'mode':<8}{'corner':<8}{'setup ps':>10}{'TNS ps':>12}{'hold ps':>10}")
     for mode, corner, setup, tns, hold in results:
         print(f"{mode:<8}{corner:<8}{setup:>10.1f}{tns:>12.1f}{hold:>10.1f}")
     print()
+    print("clk_core skew in func mode, late on one register, early on the other, common path removed")
+    for corner, (skew, spread, (late, late_region, early, early_region, common, credit),
+                 (latest, latest_region, earliest, earliest_region)) in skews.items():
+        print(f"  {corner}: {skew:.1f} ps, late at {late} ({late_region}),")
+        print(f"    early at {early} ({early_region}), {float(credit):.1f} ps credited at {common}")
+        print(f"  {corner}: {spread:.1f} ps on late arrivals alone, {latest} ({latest_region})")
+        print(f"    to {earliest} ({earliest_region})")
+    print()
+
+    # Judge
+    rows = {}
+    messages = []
     worst_setup = min(results, key=lambda result: result[2])
     worst_hold = min(results, key=lambda result: result[4])
     if worst_setup[2] < 0 or worst_hold[4] < 0:
-        give_up(f"worst setup {worst_setup[2]:.1f} ps ({worst_setup[0]}, {worst_setup[1]}), "
-                f"worst hold {worst_hold[4]:.1f} ps ({worst_hold[0]}, {worst_hold[1]})")
+        rows[key] = (f"worst setup {worst_setup[2]:.1f} ps ({worst_setup[0]}, {worst_setup[1]}), "
+                     f"worst hold {worst_hold[4]:.1f} ps ({worst_hold[0]}, {worst_hold[1]})")
+        messages.append(rows[key])
+    worst_corner = max(skews, key=lambda corner: skews[corner][0])
+    worst_skew, worst_spread = skews[worst_corner][:2]
+    skew_text = f"{worst_skew:.1f} ps at {worst_corner} ({worst_spread:.1f} ps on late arrivals)"
+    if skew_limit is None:
+        say(CHECK, f"{arguments.top}: clk_core skew {skew_text}, not judged")
+    elif worst_skew > skew_limit:
+        skew_text = f"{skew_text}, limit {skew_limit:.1f} ps, missed"
+        messages.append(f"clk_core skew {skew_text}")
+        rows[skew_key] = skew_text if skew_key != key else "; ".join(messages)
+    else:
+        say(CHECK, f"{arguments.top}: clk_core skew {skew_text}, limit {skew_limit:.1f} ps, met")
     if arguments.pending:
-        update_pending(arguments.pending, {key}, [], CHECK)
-    say(CHECK, f"PASS {arguments.top}: worst setup {worst_setup[2]:.1f} ps, worst hold {worst_hold[4]:.1f} ps")
+        update_pending(arguments.pending, {key, skew_key}, list(rows.items()), CHECK)
+    if messages:
+        fail(CHECK, "; ".join(messages))
+    say(CHECK, f"PASS {arguments.top}: worst setup {worst_setup[2]:.1f} ps, worst hold {worst_hold[4]:.1f} ps, "
+               f"clk_core skew {worst_skew:.1f} ps")
 
 
 if __name__ == "__main__":

@@ -15,7 +15,6 @@ CORNERS = ["slow", "typical", "fast"]
 
 # Limits in ps and percent
 CLK_CORE_INSERTION = 595.0
-CLK_CORE_SKEW_BLOCK = 100.0
 CLK_CORE_SKEW_PARTITION = 80.0
 PIN_SPREAD = 25.0
 RX_CLK_INSERTION = 350.0
@@ -189,8 +188,9 @@ def main():
 
     # Judge the clocks
     if not has_tree:
-        for key in ["clk_core_insertion", "clk_core_skew", "rx_clk_insertion", "rx_clk_skew"] + \
-                   (["clk_core_pin_spread", "clk_cfg_insertion", "gated_flops", "gate_enables"] if partition else []):
+        for key in ["clk_core_insertion", "rx_clk_insertion", "rx_clk_skew"] + \
+                   (["clk_core_pin_spread", "clk_cfg_insertion", "gated_flops", "gate_enables"] if partition
+                    else ["clk_core_skew"]):
             judge(key, key.replace("_", " "), None, "", False, "", note=f": {stage} has no clock tree yet")
     elif not partition:
         slow = clocks[("slow", "func")]
@@ -230,12 +230,6 @@ def main():
                 continue
             judge("clk_core_insertion", "clk_core insertion, partition flops included", max(latest.values()),
                   CLK_CORE_INSERTION, max(latest.values()) <= CLK_CORE_INSERTION, "ps", corner, note)
-            skew = max(latest.values()) - min(earliest.values())
-            earliest_late = min([own["earliest_clk_core"]] + [own[f"pin_clk_core_{name}"] + inner["earliest_clk_core"]
-                                                              for name in instances])
-            skew_late = max(latest.values()) - earliest_late
-            judge("clk_core_skew", "clk_core skew block-wide", skew, CLK_CORE_SKEW_BLOCK,
-                  skew <= CLK_CORE_SKEW_BLOCK, "ps", corner, note, f" ({skew_late:.1f} ps on late arrivals)")
             rx_latest = [own[f"pin_rx_clk_{name}"] + inner["latest_rx_clk"] for name in instances]
             rx_skew = [own[f"pin_rx_clk_{name}"] - own[f"pin_early_rx_clk_{name}"] + inner["latest_rx_clk"]
                        - inner["earliest_early_rx_clk"] for name in instances]
@@ -320,11 +314,12 @@ def main():
         print(f"{description:<{width}}  {corner:<8}{text:<58}{verdict}")
     print()
     if arguments.pending:
+        # The whole block's clk_core skew is judged by flat timing
         owned = {f"{key}_{suffix}" for key in ["targets", "clk_core_insertion", "clk_core_skew", "rx_clk_insertion",
                                                "rx_clk_skew", "clk_core_pin_spread", "clk_cfg_insertion",
                                                "gated_flops", "gate_enables", "clock_slew", "slvt_share",
                                                "slvt_share_block", "utilization", "channels", "reserved_tracks",
-                                               "ir_drop"]}
+                                               "ir_drop"]} - {"clk_core_skew_top"}
         update_pending(arguments.pending, owned, rows, CHECK)
     if rows:
         fail(CHECK, f"{arguments.level}: {len(rows)} targets missed or not judged on a final database")
