@@ -64,6 +64,7 @@
       "rtl/top/eab_regs.v",
       "rtl/top/eab_release.v",
       "rtl/top/eab_schedule.v",
+      "rtl/top/eab_scan_gate.v",
       "rtl/top/eab_top.v",
       "rtl/macros/fakeram7_128x64.v",
       "rtl/macros/fakeram7_256x32.v",

@@ -30,6 +30,7 @@
     "rtl/top/eab_regs.v",
     "rtl/top/eab_release.v",
     "rtl/top/eab_schedule.v",
+    "rtl/top/eab_scan_gate.v",
     "rtl/top/eab_top.v"
   ],
   "inc": [],

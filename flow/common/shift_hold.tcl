@@ -2,6 +2,16 @@
 
 source flow/common/open.tcl
 open_stage propagated $shift_sdc
+
+# Delay the scan_clk pin by the top's gate
+# Sign-off takes source latency only on a clock, and scan_clk enters at
+# both clock pins, so the lag that the top delivers at the scan_clk pin is
+# given to the repair alone.
+if {[info exists scan_clk_lag]} {
+    lassign $scan_clk_lag early late
+    set_clock_latency -source -early $early [get_ports scan_clk]
+    set_clock_latency -source -late $late [get_ports scan_clk]
+}
 estimate_parasitics -placement
 
 # Repair hold in scan shift

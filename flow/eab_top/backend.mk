@@ -50,11 +50,11 @@ top-route: $(TOP_BE)/5_4_fill.odb
 top-final: $(TOP_BE)/6_final.gds
 
 # Start from the placed top
-# The placed database is copied once and never rebuilt from here, so the
-# back end does not rerun placement. make top-be-start takes up a new one.
+# The placed database is copied whenever its content changes, and make
+# top-be-start takes up the one that is there without rebuilding it.
 .PHONY: top-be-start
 
-$(TOP_BE)/3_4_detail_place.odb:
+$(TOP_BE)/3_4_detail_place.odb: $(call hashes,eab_top_be,$(TOP)/3_4_detail_place.odb)
 	@mkdir -p $(@D)
 	cp $(TOP)/3_4_detail_place.odb $@
 

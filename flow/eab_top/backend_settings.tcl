@@ -19,6 +19,13 @@ set clock_wire_layer M5
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 set clock_root_buffer BUFx12_ASAP7_75t_L
 
+# The trunk routes on M7, where the balance estimates M5. In the routed top
+# of the first full run the clock cluster arrived 31 ps earlier than its
+# estimate (187.7 to 156.5 ps at SS), while the north tap, fed beside the
+# root, did not move. The north tap is therefore balanced that much short
+# of the target.
+set trunk_routed_gain 31.0
+
 # clk_core insertion inside the routed partition at each corner, in ps,
 # from its pin to its earliest and latest flop
 set link_clock_insertion_range {slow {169.5 208.2} fast {98.0 125.2}}

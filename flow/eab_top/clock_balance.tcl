@@ -21,6 +21,8 @@ proc is_register_clock {term} {
 # Find the roots of the leaf trees
 set regions [dict create \
     free [tap_net clk_free_tap*] \
+    west [tap_net clk_west_tap*] \
+    south [tap_net clk_south_tap*] \
     north [tap_net clk_north_tap*] \
     merge [pin_net u_clocks.u_gate_merge.u_icg GCLK]]
 foreach plane {0 1 2 3} {
@@ -138,6 +140,8 @@ proc add_delay {net name} {
 # latest group sets the target, and the others get delay buffers after
 # their gate until their mean comes within half a buffer of it. The four
 # partition branches always get the same number, so they stay matched.
+# The first buffer goes in 8 ps short of the target, and each further one
+# only while a step as long as the last one brings the mean closer.
 lassign [dict get $link_clock_insertion_range slow] link_early link_late
 set link_insertion [expr {($link_early + $link_late) / 2.0}]
 set target [expr {[link_pin_mean] + $link_insertion}]
@@ -147,19 +151,26 @@ dict for {region root} $regions {
 puts [format "clock_balance: partition pins at %.1f ps, flops at %.1f ps, target %.1f ps" [link_pin_mean] \
     [expr {[link_pin_mean] + $link_insertion}] $target]
 set count 0
-while {[link_pin_mean] + $link_insertion < $target - 8.0 && $count < 12} {
+set step 16.0
+while {[link_pin_mean] + $link_insertion < $target - $step / 2.0 && $count < 12} {
+    set previous [link_pin_mean]
     foreach plane {0 1 2 3} {
         add_delay [pin_net u_clocks.u_gate_link$plane.u_icg GCLK] clk_link${plane}_delay
     }
+    set step [expr {[link_pin_mean] - $previous}]
     incr count
 }
 puts [format "clock_balance: partition pins at %.1f ps with %d delay buffers a branch" [link_pin_mean] $count]
 dict for {region root} $regions {
     set before [mean_leaf_arrival $root]
+    set region_target [expr {$region eq "north" ? $target - $trunk_routed_gain : $target}]
     set count 0
+    set step 16.0
     set net $root
-    while {[mean_leaf_arrival $root] < $target - 8.0 && $count < 24} {
+    while {[mean_leaf_arrival $root] < $region_target - $step / 2.0 && $count < 24} {
+        set previous [mean_leaf_arrival $root]
         set net [add_delay $net clk_${region}_delay]
+        set step [expr {[mean_leaf_arrival $root] - $previous}]
         incr count
     }
     puts [format "clock_balance: %s leaves from %.1f to %.1f ps with %d delay buffers" $region $before \
@@ -175,8 +186,11 @@ set tap_targets [dict create \
 dict for {kind tap_target} $tap_targets {
     set tap [[[find_inst [get_full_name [lindex [get_cells clk_enable_${kind}_tap*] 0]]] findITerm Y] getNet]
     set count 0
-    while {[tap_arrival $tap] < $tap_target - 8.0 && $count < 16} {
+    set step 16.0
+    while {[tap_arrival $tap] < $tap_target - $step / 2.0 && $count < 16} {
+        set previous [tap_arrival $tap]
         set tap [add_delay $tap clk_enable_${kind}_delay]
+        set step [expr {[tap_arrival $tap] - $previous}]
         incr count
     }
     puts [format "clock_balance: %s enable registers at %.1f ps for leaves at %.1f ps, %d delay buffers" $kind \
@@ -190,8 +204,11 @@ dict for {kind tap_target} $tap_targets {
 set cfg_net [pin_net u_clocks.u_cfg_mux.u_mux Y]
 set divider [tap_net clk_divider_tap*]
 set count 0
-while {[mean_leaf_arrival $cfg_net] < $target - 8.0 && $count < 16} {
+set step 16.0
+while {[mean_leaf_arrival $cfg_net] < $target - $step / 2.0 && $count < 16} {
+    set previous [mean_leaf_arrival $cfg_net]
     set divider [add_delay $divider clk_divider_delay]
+    set step [expr {[mean_leaf_arrival $cfg_net] - $previous}]
     incr count
 }
 puts [format "clock_balance: clk_cfg divider at %.1f ps, clk_cfg leaves at %.1f ps, %d delay buffers" \

@@ -8,6 +8,8 @@ source [file join [file dirname [info script]] clock_procs.tcl]
 # Find the roots of the leaf trees
 set regions [dict create \
     free [tap_net clk_free_tap*] \
+    west [tap_net clk_west_tap*] \
+    south [tap_net clk_south_tap*] \
     north [tap_net clk_north_tap*] \
     merge [pin_net u_clocks.u_gate_merge.u_icg GCLK]]
 foreach plane {0 1 2 3} {

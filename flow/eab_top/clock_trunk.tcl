@@ -108,7 +108,11 @@ set trunk_north [lindex $trunk_nets end-1]
 # of its own there. clock_balance.tcl adds the delay that balances each tap
 # to the leaves of its regions.
 set north_edge [expr {$plane0_north / double($dbu)}]
+set link_east [expr {[[[find_inst u_link0] getBBox] xMax] / double($dbu)}]
+set link_south [expr {[[[find_inst u_link3] getBBox] yMin] / double($dbu)}]
 set free_loads {}
+set west_loads {}
+set south_loads {}
 set north_loads {}
 set divider_loads {}
 set enable_loads {link {} deskew {} merge {}}
@@ -123,6 +127,12 @@ foreach term [$cluster getITerms] {
         lappend divider_loads $pin
     } elseif {[um [lindex [$inst getLocation] 1]] > $north_edge} {
         lappend north_loads $pin
+    } elseif {[um [lindex [$inst getLocation] 0]] < $link_east} {
+        if {[um [lindex [$inst getLocation] 1]] < $link_south} {
+            lappend south_loads $pin
+        } else {
+            lappend west_loads $pin
+        }
     } else {
         lappend free_loads $pin
     }
@@ -130,6 +140,26 @@ foreach term [$cluster getITerms] {
 set buffer [add_buffer $tap_buffer [$cluster getName] $trunk_x [expr {$cluster_y - 1.89}] clk_free_tap \
     -load_pins $free_loads]
 puts "clock_trunk: [$buffer getName] drives [llength $free_loads] ungated clock pins on [[output_net $buffer] getName]"
+
+# Tap the ungated registers behind the partitions apart
+# Registers by the rx pins and in the south strip lie west of the banks,
+# behind the partitions. In the tree of the free tap, their branch points
+# fell on the partitions and were moved aside, which left a leaf 100 um from
+# its registers and long-wire buffers 110 ps late. Each group gets a tap of
+# its own at the west end of the cluster gap, and so a tree and a delay of
+# its own. One tap for both left a leaf across the south strip at 86 ps of
+# slew.
+set west_x 1e9
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq "fakeram7_128x64" && [$inst getOrient] eq "MY"} {
+        set west_x [expr {min($west_x, [[$inst getBBox] xMin] / double($dbu) + 1.0)}]
+    }
+}
+foreach {name loads y} [list clk_west_tap $west_loads [expr {$cluster_y - 1.89}] \
+    clk_south_tap $south_loads [expr {$cluster_y - 2.43}]] {
+    set buffer [add_buffer $tap_buffer [$cluster getName] $west_x $y $name -load_pins $loads]
+    puts "clock_trunk: [$buffer getName] drives [llength $loads] ungated clock pins behind the partitions"
+}
 set root_x [expr {[$root_box xMax] / double($dbu) + 4.0}]
 set root_y [expr {[$root_box yMin] / double($dbu) - 1.08}]
 set buffer [add_buffer $tap_buffer [$cluster getName] $root_x $root_y clk_north_tap -load_pins $north_loads]
@@ -189,6 +219,16 @@ dict for {plane pin_y} $pin_ys {
     puts [format "clock_trunk: branch to u_link%d/clk_core (y = %.2f) through %.2f %.2f and %.2f %.2f, %.1f um of wire" \
         $plane $pin_y $gap_west $cluster_y $channel_x $second_y \
         [expr {abs($gap_west - $trunk_x) + abs($gap_west - $channel_x) + abs($second_y - $cluster_y) + abs($second_y - $pin_y) + abs($pin_x - $channel_x)}]]
+}
+
+# Put each partition's scan clock gate beside its clk_core pin
+# The gate hangs on the branch's last net, so the two clock pins of the
+# partition differ in shift by the gate's delay alone.
+foreach plane {0 1 2 3} {
+    set gate [find_inst u_scan_gate$plane.u_and]
+    set box [[[find_inst u_link$plane] findITerm clk_core] getBBox]
+    $gate setLocation [expr {[$box xMax] + round($dbu)}] [expr {([$box yMin] + [$box yMax]) / 2}]
+    $gate setPlacementStatus PLACED
 }
 
 # Route the trunk and branches at double width and spacing

@@ -167,11 +167,19 @@ module eab_top (
     // Take the planes that release may read
     assign plane_eligible = plane_enable & plane_locked;
 
-    // Receive the plane links
+    // Gate the partition scan clocks
     // Each partition takes its scan clock from its own clk_core branch. In
     // shift the root mux puts scan_clk on that branch, so both clock pins of
-    // a partition see one arrival, and its rx clock mux ignores the pin in
-    // functional mode.
+    // a partition see one arrival. The gate holds the pin low in functional
+    // mode.
+    wire [3:0] link_scan_clk;
+
+    eab_scan_gate u_scan_gate0 (.clk_in (clk_link[0]), .test_mode (test_mode), .clk_out (link_scan_clk[0]));
+    eab_scan_gate u_scan_gate1 (.clk_in (clk_link[1]), .test_mode (test_mode), .clk_out (link_scan_clk[1]));
+    eab_scan_gate u_scan_gate2 (.clk_in (clk_link[2]), .test_mode (test_mode), .clk_out (link_scan_clk[2]));
+    eab_scan_gate u_scan_gate3 (.clk_in (clk_link[3]), .test_mode (test_mode), .clk_out (link_scan_clk[3]));
+
+    // Receive the plane links
     eab_link u_link0 (
         .rx_clk     (rx_clk[0]),
         .rx_rst_n   (rx_rst_n[0]),
@@ -184,7 +192,7 @@ module eab_top (
         .lnk_first  (lnk_first[0]),
         .lnk_locked (lnk_locked[0]),
         .lnk_event  (lnk_event[3:0]),
-        .scan_clk   (clk_link[0]),
+        .scan_clk   (link_scan_clk[0]),
         .scan_en    (scan_en),
         .test_mode  (test_mode),
         .scan_in    (scan_in[1:0]),
@@ -203,7 +211,7 @@ module eab_top (
         .lnk_first  (lnk_first[1]),
         .lnk_locked (lnk_locked[1]),
         .lnk_event  (lnk_event[7:4]),
-        .scan_clk   (clk_link[1]),
+        .scan_clk   (link_scan_clk[1]),
         .scan_en    (scan_en),
         .test_mode  (test_mode),
         .scan_in    (scan_in[3:2]),
@@ -222,7 +230,7 @@ module eab_top (
         .lnk_first  (lnk_first[2]),
         .lnk_locked (lnk_locked[2]),
         .lnk_event  (lnk_event[11:8]),
-        .scan_clk   (clk_link[2]),
+        .scan_clk   (link_scan_clk[2]),
         .scan_en    (scan_en),
         .test_mode  (test_mode),
         .scan_in    (scan_in[5:4]),
@@ -241,7 +249,7 @@ module eab_top (
         .lnk_first  (lnk_first[3]),
         .lnk_locked (lnk_locked[3]),
         .lnk_event  (lnk_event[15:12]),
-        .scan_clk   (clk_link[3]),
+        .scan_clk   (link_scan_clk[3]),
         .scan_en    (scan_en),
         .test_mode  (test_mode),
         .scan_in    (scan_in[7:6]),
