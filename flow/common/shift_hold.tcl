@@ -2,16 +2,6 @@
 
 source flow/common/open.tcl
 open_stage propagated $shift_sdc
-
-# Delay the scan_clk pin by the top's gate
-# Sign-off takes source latency only on a clock, and scan_clk enters at
-# both clock pins, so the lag that the top delivers at the scan_clk pin is
-# given to the repair alone.
-if {[info exists scan_clk_lag]} {
-    lassign $scan_clk_lag early late
-    set_clock_latency -source -early $early [get_ports scan_clk]
-    set_clock_latency -source -late $late [get_ports scan_clk]
-}
 estimate_parasitics -placement
 
 # Repair hold in scan shift
@@ -22,6 +12,22 @@ estimate_parasitics -placement
 puts "shift_hold: hold [format %.1f [sta::time_sta_ui [sta::worst_slack_cmd min]]] ps before repair"
 repair_timing -hold -hold_margin $hold_slack_margin
 puts "shift_hold: hold [format %.1f [sta::time_sta_ui [sta::worst_slack_cmd min]]] ps after repair"
+
+# Repair the paths between the two clock pins for the top's lag
+# The top's scan clock gate makes the scan_clk pin late against clk_core.
+# Sign-off takes source latency only on a clock, so the lag is given to this
+# repair alone. It would also move the port budgets, which count from the
+# mean register arrival, so the ports are left out of this pass.
+if {[info exists scan_clk_lag]} {
+    lassign $scan_clk_lag early late
+    set_clock_latency -source -early $early [get_ports scan_clk]
+    set_clock_latency -source -late $late [get_ports scan_clk]
+    set_false_path -hold -from [all_inputs]
+    set_false_path -hold -to [all_outputs]
+    puts "shift_hold: hold [format %.1f [sta::time_sta_ui [sta::worst_slack_cmd min]]] ps inside with the scan_clk pin $early to $late ps late"
+    repair_timing -hold -hold_margin $hold_slack_margin
+    puts "shift_hold: hold [format %.1f [sta::time_sta_ui [sta::worst_slack_cmd min]]] ps inside after repair"
+}
 
 # Legalize the new cells
 set_placement_padding -global -left 1 -right 1
