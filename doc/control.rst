@@ -302,5 +302,9 @@ scan_out[15:8]     0 in RTL            the top's eight chains
 =================  ==================  ====================================
 
 The scan stitch connects the top's chains to scan_in[15:8] and
-scan_out[15:8] and gates those outputs with test_mode. scan_en, test_mode
-and scan_clk go from the top ports to every partition.
+scan_out[15:8] and gates those outputs with test_mode. scan_en and
+test_mode go from the top ports to every partition. Each partition's
+scan_clk pin is driven from its own clk_core branch through an AND with
+test_mode (u_scan_gate0 to u_scan_gate3), so in shift both of its clock
+pins see scan_clk through the root mux and the trunk, and in functional
+mode the pin is held low.

@@ -181,3 +181,76 @@ Second review
      - lnk_locked leaves the partition from an rx_clk flop and is
        synchronized at the top on the ungated clk_core.
      - bench run test=planes (lock gained while disabled, read in STATUS)
+
+Findings on the layout
+----------------------
+
+The first routed top and its flat timing gave the cases L1 to L7, which
+changed the design or its flow. Each is covered by the release run of
+``make signoff`` named in the README.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - L1
+     - In shift each partition took scan_clk at its scan_clk pin straight
+       from the port, and at its clk_core pin through the root mux and the
+       trunk. Flat shift hold from its rx registers to its clk_core
+       synchronizers was -789.8 ps.
+     - high
+     - The partition's scan_clk pin is fed from its own clk_core branch
+       through an AND with test_mode beside the pin, which holds it low in
+       functional mode. The partition's shift hold repair takes the gate's
+       lag on its internal paths.
+     - flat timing in shift (make checks-flat); the scan flush of every
+       chain
+   * - L2
+     - The partition counted its rx_data budget from its own rx registers,
+       about 200 ps after its pin, while the PCS launches against rx_clk at
+       the top's port. Hold at the partition pins was -87.6 ps against the
+       views.
+     - high
+     - The budget counts from the rx_clk pin, and the partition pads its
+       own inputs.
+     - sign-off slack at both levels
+   * - L3
+     - In shift both root muxes passed scan_clk straight from the port, so
+       the clk_cfg registers ran a whole divider path ahead of the clk_core
+       leaves (-300.5 ps of hold).
+     - high
+     - scan_clk reaches the configuration mux through delay buffers that
+       match the divider's lag, and hold is repaired in shift at SS and FF.
+     - sign-off slack in shift
+   * - L4
+     - The north ports covered the outermost VSS rail, pdngen cut eleven
+       of twelve straps back one rail, and 25 um of rail hung on one via
+       stack (7.39% static drop).
+     - medium
+     - M3 links join the cut straps' stacks to the edge rails.
+     - sign-off ir
+   * - L5
+     - M6 shapes of 0.064 um broke the deck's width rule (M6.W.3), at the
+       top's east pins and the trunk's wide rule.
+     - medium
+     - M6 pins are 0.032 um, and the trunk keeps single width with double
+       spacing on M6.
+     - sign-off drc
+   * - L6
+     - A wire to the lowest pin of an upper bank ran 12 nm from the abutting
+       lower bank (8 M4 spacing markers).
+     - low
+     - The banks of a column stand 0.96 um apart.
+     - sign-off routing
+   * - L7
+     - Ungated registers behind the partitions hung on the free tap's tree,
+       whose branch points were moved off the partitions, and came 110 ps
+       late. One leaf across the die gave 156 ps of clock slew.
+     - medium
+     - They have taps of their own at the west end of the cluster gap.
+     - the flat skew figure (make checks-flat); sign-off clocks

@@ -150,13 +150,15 @@ minimum (rule M6.W.3).
 Edge    Ports
 ======  ============================================================================
 west    rx_data[127:64], rx_clk, rx_rst_n, rx_data[63:0]
-east    lnk_data[127:64], lnk_valid, lnk_marker, lnk_first, clk_core, core_rst_n,
-        lnk_locked, lnk_event[3:0], lnk_data[63:0], scan_clk, scan_en, test_mode,
+east    lnk_data[127:64], lnk_valid, lnk_marker, lnk_first, clk_core, scan_clk,
+        core_rst_n, lnk_locked, lnk_event[3:0], lnk_data[63:0], scan_en, test_mode,
         scan_in[1:0], scan_out[1:0]
 ======  ============================================================================
 
 The test ports sit at the south end of the east edge, towards the top
-level's test pins. scan_clk and test_mode would then pull the rx clock mux
+level's test pins, except scan_clk, which stands beside clk_core because
+the top drives both from one branch net. scan_clk and test_mode would pull
+the rx clock mux
 to the east corner, and the functional rx clock would cross the partition
 twice. The pin stage therefore fixes ``u_rx_clock_mux.u_mux`` in the row of
 the rx_clk pin, 20 sites inside the core.

@@ -432,7 +432,7 @@ lnk_first           out    clk_core   the word is word 0 of a cell (it holds the
 lnk_locked          out    async      lock state, from an rx_clk flop
 lnk_event[3:0]      out    clk_core   one-cycle pulses: [0] header CRC error, [1] marker error,
                                       [2] lock lost, [3] idle word deleted
-scan_clk            in     --         scan shift clock
+scan_clk            in     --         scan shift clock, from the top's clk_core branch gated by test_mode
 scan_en             in     --         scan shift enable
 test_mode           in     --         selects scan_clk for rx_clk
 scan_in[1:0]        in     scan_clk   chain 0 rx_clk flops, chain 1 clk_core flops

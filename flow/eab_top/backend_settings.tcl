@@ -77,6 +77,19 @@ proc open_corner {corner {sdc ""}} {
     set_propagated_clock [all_clocks]
 }
 
+# Open the regional gates in shift
+# OpenSTA passes no clock edge through an ICG whose SE is held at 1, so
+# test_mode is left free, and the clock muxes and the partitions' scan
+# clock gates alone are held in their shift state.
+proc open_shift_gates {} {
+    unset_case_analysis [get_ports test_mode]
+    foreach mux {u_core_mux u_cfg_mux} {
+        set_case_analysis 1 [get_pins u_clocks.$mux.u_mux/B2]
+        set_case_analysis 0 [get_pins u_clocks.$mux.u_mux/A2]
+    }
+    set_case_analysis 1 [get_pins u_scan_gate*.u_and/B]
+}
+
 # Open the global route at the slow corner
 # Fast-corner hold is repaired in a session of its own.
 proc open_route_stage {} {

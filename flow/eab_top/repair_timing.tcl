@@ -5,15 +5,8 @@ set corner $::env(REPAIR_CORNER)
 set mode $::env(REPAIR_MODE)
 open_corner $corner [set ${mode}_sdc]
 
-# Open the regional gates in shift
-# OpenSTA passes no clock edge through an ICG whose SE is held at 1, so
-# test_mode is left free and only the clock muxes are held on scan_clk.
 if {$mode eq "shift"} {
-    unset_case_analysis [get_ports test_mode]
-    foreach mux {u_core_mux u_cfg_mux} {
-        set_case_analysis 1 [get_pins u_clocks.$mux.u_mux/B2]
-        set_case_analysis 0 [get_pins u_clocks.$mux.u_mux/A2]
-    }
+    open_shift_gates
 }
 estimate_parasitics -placement
 
