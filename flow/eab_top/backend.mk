@@ -116,9 +116,30 @@ $(TOP_BE)/5_3_detail_route.odb: $(call hashes,eab_top_be,$(TOP_BE)/5_2_antenna.o
 $(TOP_BE)/5_4_fill.odb: $(call hashes,eab_top_be,$(TOP_BE)/5_3_detail_route.odb flow/common/fill.tcl $(TOP_BE_SETTINGS))
 	$(call run_backend,5_4_fill,flow/common/fill.tcl,$(TOP_BE)/5_3_detail_route.odb)
 
+# Timing ECO
+# Hold in shift at both corners, then functional setup and hold at the slow
+# corner and hold at the fast one, each pass in a session of one corner on
+# the extracted routed database, routed again before the next pass. A pass
+# with nothing to repair copies its input.
+TOP_BE_ECO_SCRIPTS := flow/common/eco.tcl constraints/eab_top_shift.sdc $(TOP_BE_SETTINGS)
+TOP_BE_ECOS := 5_5_eco_shift_slow:5_4_fill:shift:slow 5_5_eco_shift_fast:5_5_eco_shift_slow:shift:fast \
+    5_5_eco_func_slow:5_5_eco_shift_fast:func:slow 5_5_eco:5_5_eco_func_slow:func:fast
+
+define top_eco
+$(TOP_BE)/$(1).odb: export ECO_MODE = $(3)
+$(TOP_BE)/$(1).odb: export ECO_CORNER = $(4)
+$(TOP_BE)/$(1).odb: $(call hashes,eab_top_be,$(TOP_BE)/$(2).odb $(TOP_BE_ECO_SCRIPTS))
+	$$(call run_backend,$(1),flow/common/eco.tcl,$(TOP_BE)/$(2).odb)
+	@grep "^eco:" $(TOP_BE)/logs/$(1).log
+endef
+$(foreach eco,$(TOP_BE_ECOS),$(eval $(call top_eco,$(word 1,$(subst :, ,$(eco))),$(word 2,$(subst :, ,$(eco))),$(word 3,$(subst :, ,$(eco))),$(word 4,$(subst :, ,$(eco))))))
+
+.PHONY: top-eco
+top-eco: $(TOP_BE)/5_5_eco.odb
+
 # Final database, parasitics and GDS
-$(TOP_BE)/6_final.odb: $(call hashes,eab_top_be,$(TOP_BE)/5_4_fill.odb flow/common/final.tcl $(TOP_BE_SETTINGS))
-	$(call run_backend,6_final,flow/common/final.tcl,$(TOP_BE)/5_4_fill.odb)
+$(TOP_BE)/6_final.odb: $(call hashes,eab_top_be,$(TOP_BE)/5_5_eco.odb flow/common/final.tcl $(TOP_BE_SETTINGS))
+	$(call run_backend,6_final,flow/common/final.tcl,$(TOP_BE)/5_5_eco.odb)
 
 $(TOP_BE)/6_final.def $(TOP_BE)/6_final.spef: $(TOP_BE)/6_final.odb
 
@@ -163,3 +184,49 @@ top-clocks: $(TOP_BE_WORK)/flow/eab_top/settings.tcl
 	        || { tail -20 $(TOP_BE)/logs/report_clocks_$$corner.log; exit 1; }; \
 	    grep "^report_clocks" $(TOP_BE)/logs/report_clocks_$$corner.log; \
 	done
+
+# Trunk plan tables
+# Partition pins, gate enables, taps, regions and the scan clock at each
+# corner in both modes, one openroad session each, written as
+# doc/trunk_tables.rst from the same database as top-clocks
+# (make trunk-tables CLOCK_DB=build/eab_top_be/5_1_global_route.odb CLOCK_SPEF=).
+# A SPEF older than its database would leave nets of a later route
+# without parasitics, so that is refused. The work folder is made only
+# when it is missing, because rewriting its settings would put every
+# back-end stage out of date.
+TOP_BE_TYPICAL_LIBS := $(TYPICAL_LIBS) $(PLATFORM_DIR)/lib/NLDM/fakeram7_128x64.lib \
+    $(PLATFORM_DIR)/lib/NLDM/fakeram7_256x32.lib $(abspath build/eab_link/views/eab_link_typical.lib)
+TRUNK_TABLES_THREADS := 4
+
+.PHONY: trunk-tables
+
+trunk-tables:
+	@[ -f $(TOP_BE_WORK)/flow/eab_top/settings.tcl ] || $(MAKE) $(TOP_BE_WORK)/flow/eab_top/settings.tcl
+	@commit=$$(git describe --always --dirty) || exit 1; \
+	[ -f $(CLOCK_DB) ] || { echo "trunk_tables: no database $(CLOCK_DB)"; exit 1; }; \
+	if [ -n "$(CLOCK_SPEF)" ] && { [ ! -f $(CLOCK_SPEF) ] || [ $(CLOCK_SPEF) -ot $(CLOCK_DB) ]; }; then \
+	    echo "trunk_tables: $(CLOCK_SPEF) is missing or older than $(CLOCK_DB)"; exit 1; \
+	fi; \
+	rm -f $(TOP_BE)/logs/trunk_tables_*.values $(TOP_BE)/logs/trunk_tables_*.values.part; \
+	for corner in slow typical fast; do \
+	    case $$corner in \
+	        slow) libs="$(TOP_BE_SLOW_LIBS)" ;; \
+	        typical) libs="$(TOP_BE_TYPICAL_LIBS)" ;; \
+	        fast) libs="$(TOP_BE_FAST_LIBS)" ;; \
+	    esac; \
+	    for mode in func shift; do \
+	        session=trunk_tables_$${corner}_$$mode; \
+	        echo "[eab_top_be] trunk_tables at $$corner in $$mode on $(CLOCK_DB)"; \
+	        (cd $(TOP_BE_WORK) && LEVEL=eab_top INPUT_DB=$(CURDIR)/$(CLOCK_DB) TABLE_CORNER=$$corner \
+	            TABLE_MODE=$$mode TABLE_VALUES=$(CURDIR)/$(TOP_BE)/logs/$$session.values \
+	            SPEF=$(if $(CLOCK_SPEF),$(CURDIR)/$(CLOCK_SPEF)) CORNER_LIBS="$$libs" \
+	            PLATFORM_DIR=$(PLATFORM_DIR) NUM_CORES=$(TRUNK_TABLES_THREADS) \
+	            $(OPENROAD) -exit -no_init -threads $(TRUNK_TABLES_THREADS) $(CURDIR)/flow/eab_top/trunk_tables.tcl \
+	            > $(CURDIR)/$(TOP_BE)/logs/$$session.log 2>&1) \
+	            || { tail -20 $(TOP_BE)/logs/$$session.log; exit 1; }; \
+	        [ -f $(TOP_BE)/logs/$$session.values ] || { tail -20 $(TOP_BE)/logs/$$session.log; exit 1; }; \
+	        grep "^trunk_tables" $(TOP_BE)/logs/$$session.log; \
+	    done; \
+	done; \
+	$(PYTHON_EXE) flow/eab_top/trunk_tables.py --values $(TOP_BE)/logs --database $(CLOCK_DB) \
+	    --spef "$(CLOCK_SPEF)" --commit $$commit --output doc/trunk_tables.rst

@@ -1,0 +1,332 @@
+# Timing ECO on the routed database
+
+source flow/common/open.tcl
+set corner $::env(ECO_CORNER)
+set mode $::env(ECO_MODE)
+set pass "$corner $mode"
+set stem [file rootname $::env(OUTPUT_DB)]
+
+# ECO settings, in ps
+if {![info exists eco_setup_margin]} {
+    set eco_setup_margin 5
+}
+if {![info exists eco_hold_margin]} {
+    set eco_hold_margin 5
+}
+if {![info exists eco_route_attempts]} {
+    set eco_route_attempts 3
+}
+
+# Route the placed ECO in a child session
+# Repair leaves the nets it edits without wires, so the wires removed here
+# are mostly those of the changed cells' neighbours.
+if {[info exists ::env(ECO_ROUTE_DB)]} {
+    read_db $::env(ECO_ROUTE_DB)
+    set_routing_layers -signal $min_routing_layer-$max_routing_layer \
+        -clock $min_clock_layer-$max_routing_layer
+    set block [ord::get_db_block]
+    set file [open ${stem}_nets.txt]
+    set unwired 0
+    foreach name [read $file] {
+        set net [$block findNet $name]
+        if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+            incr unwired
+        }
+    }
+    close $file
+    puts "eco: $pass wires of $unwired changed nets removed"
+    set drc_report [report_file eco_${corner}_${mode}_drc.rpt]
+    set route_log [report_file eco_${corner}_${mode}_route.log]
+    if {[catch {tee -file $route_log {detailed_route -output_drc $drc_report -drc_report_iter_step 10 -verbose 1}} message]} {
+        set text [exec cat $route_log]
+        set nets {}
+        foreach {line pin} [regexp -all -inline {Pin (\S+) does not have access point} $text] {
+            foreach name [list $pin [string map {\\ {}} $pin]] {
+                set iterm [$block findITerm $name]
+                if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
+                    lappend nets [$iterm getNet]
+                }
+            }
+        }
+        foreach {line name} [regexp -all -inline {checkConnectivity break, net (\S+)} $text] {
+            foreach candidate [list $name [string map {\\ {}} $name]] {
+                set net [$block findNet $candidate]
+                if {$net ne "NULL"} {
+                    lappend nets $net
+                }
+            }
+        }
+        set nets [lsearch -all -inline -not [lmap net [lsort -unique $nets] {expr {[$net getWire] eq "NULL" ? "" : $net}}] {}]
+        if {![llength $nets]} {
+            puts "eco: $pass detailed route failed: $message"
+            exit 1
+        }
+        foreach net $nets {
+            odb::dbWire_destroy [$net getWire]
+            puts "eco: $pass $message on [$net getName], its wire removed for the next attempt"
+        }
+        write_db $::env(ECO_ROUTE_DB)
+        exit 3
+    }
+    set markers 0
+    if {[file exists $drc_report]} {
+        set markers [regexp -all -line {^\s*violation type} [exec cat $drc_report]]
+    }
+    set violations [check_antennas -report_file [report_file eco_${corner}_${mode}_antenna.txt]]
+    puts "eco: $pass $markers router violations, $violations antenna violations"
+
+    # Fill the gaps again in every flavour
+    set fillers {}
+    foreach name $fill_cells {
+        regsub {_[A-Z]+$} $name {} base
+        foreach lib [[ord::get_db] getLibs] {
+            foreach master [$lib getMasters] {
+                if {[string match ${base}_* [$master getName]]} {
+                    lappend fillers [$master getName]
+                }
+            }
+        }
+    }
+    filler_placement [lsort -unique $fillers]
+    check_placement -verbose
+    save_stage
+    exit
+}
+
+# Open one corner in one mode
+# With both corners loaded a generated clock's latency mixes them, and the
+# shared SDC helper refuses a second SDC in one session, so every corner
+# and mode is repaired in a session of its own.
+source $::env(PLATFORM_DIR)/liberty_suppressions.tcl
+foreach lib $::env([string toupper $corner]_LIBS) {
+    read_liberty $lib
+}
+read_db $::env(INPUT_DB)
+set ::clock_tree_built 1
+read_sdc [set ${mode}_sdc]
+source $::env(PLATFORM_DIR)/setRC.tcl
+set_routing_layers -signal $min_routing_layer-$max_routing_layer \
+    -clock $min_clock_layer-$max_routing_layer
+set_dont_use $dont_use_cells
+set_wire_rc -clock -layer $clock_wire_layer
+set_propagated_clock [all_clocks]
+if {$mode eq "shift" && [info commands open_shift_gates] ne ""} {
+    open_shift_gates
+}
+set block [ord::get_db_block]
+
+# Extract a routed database into a SPEF
+# Extraction drops the router's patches from the database it reads, so it
+# runs in a child session and only the SPEF comes back.
+proc extract_spef {db spef} {
+    set script [file rootname $spef].tcl
+    set file [open $script w]
+    puts $file "read_db $db"
+    puts $file "define_process_corner -ext_model_index 0 X"
+    puts $file "extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules"
+    puts $file "write_spef $spef"
+    close $file
+    exec [info nameofexecutable] -exit -no_init -threads $::env(NUM_CORES) $script >@ stdout 2>@ stderr
+    file delete $script
+}
+
+proc slacks {} {
+    return "setup [format %.1f [sta::time_sta_ui [sta::worst_slack_cmd max]]] ps, hold [format %.1f [sta::time_sta_ui [sta::worst_slack_cmd min]]] ps"
+}
+
+# Remove the fillers
+# Repair legalizes its buffers as it inserts them and stops on fillers, and
+# removing them after the parasitics are read leaves the estimator in a
+# state that repair refuses (EST-0104).
+remove_fillers
+
+# Time the routed nets on their extracted parasitics
+# Nets that repair adds or splits are missing from the SPEF and keep the
+# placement estimate made ahead of it.
+set spef ${stem}_input.spef
+extract_spef $::env(INPUT_DB) $spef
+estimate_parasitics -placement
+read_spef $spef
+file delete $spef
+puts "eco: $pass [slacks] before repair"
+
+# Record the cells and the pins of every net
+proc cell_state {inst} {
+    return [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+}
+
+set before_cells [dict create]
+foreach inst [$block getInsts] {
+    dict set before_cells [$inst getName] [cell_state $inst]
+}
+
+proc net_pins {net} {
+    set pins {}
+    foreach iterm [$net getITerms] {
+        lappend pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+    }
+    foreach bterm [$net getBTerms] {
+        lappend pins [$bterm getName]
+    }
+    return [lsort $pins]
+}
+
+set before_pins [dict create]
+foreach net [$block getNets] {
+    if {[$net isSpecial]} continue
+    dict set before_pins [$net getName] [net_pins $net]
+}
+
+# Repair setup at the slow corner and hold at each
+# Buffer removal is left out because it would take back the hold buffers
+# that an earlier pass in the other mode inserted.
+global_route -start_incremental
+if {$corner eq "slow"} {
+    repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100 -skip_buffer_removal
+}
+repair_timing -hold -hold_margin $eco_hold_margin
+puts "eco: $pass [slacks] after repair, on estimates for the changed nets"
+
+# Find new, resized and moved cells
+# Repair legalizes as it goes, and that can move a neighbour too.
+set added 0
+set resized 0
+set moved 0
+set changed_insts {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $before_cells $name]} {
+        incr added
+        lappend changed_insts $inst
+        continue
+    }
+    set before [dict get $before_cells $name]
+    if {[lindex $before 0] ne [[$inst getMaster] getName]} {
+        incr resized
+        lappend changed_insts $inst
+    } elseif {$before ne [cell_state $inst]} {
+        incr moved
+        lappend changed_insts $inst
+    }
+}
+set removed [expr {[dict size $before_cells] + $added - [llength [$block getInsts]]}]
+
+# Find nets whose pins changed
+set changed_nets [dict create]
+foreach net [$block getNets] {
+    if {[$net isSpecial]} continue
+    set name [$net getName]
+    if {![dict exists $before_pins $name] || [dict get $before_pins $name] ne [net_pins $net]} {
+        dict set changed_nets $name $net
+    }
+}
+puts "eco: $pass $added cells added, $resized resized, $moved moved, $removed removed, [dict size $changed_nets] nets changed"
+
+# Keep the routed database when repair changed nothing
+if {[llength $changed_insts] == 0 && $removed == 0 && [dict size $changed_nets] == 0} {
+    global_route -end_incremental
+    file copy -force $::env(INPUT_DB) $::env(OUTPUT_DB)
+    puts "eco: $pass nothing to repair, database written unchanged"
+    exit
+}
+
+# Legalize only the changed cells
+# Every other cell is locked for the placer and placed again afterwards.
+set changed_names [dict create]
+foreach inst $changed_insts {
+    dict set changed_names [$inst getName] 1
+}
+set locked {}
+foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] ne "PLACED" || [dict exists $changed_names [$inst getName]]} continue
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+}
+set_placement_padding -global -left 1 -right 1
+detailed_placement
+foreach inst $locked {
+    $inst setPlacementStatus PLACED
+}
+
+# Check the placement without padding
+# Repair's own legalization ignores the padding, and the locked cells
+# cannot make room, so only overlaps and sites are checked.
+set_placement_padding -global -left 0 -right 0
+check_placement -verbose
+
+# Add the nets of the changed cells
+foreach inst $changed_insts {
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && ![$net isSpecial]} {
+            dict set changed_nets [$net getName] $net
+        }
+    }
+}
+
+# Add the nets of the changed cells' neighbours in their rows
+# A wire that reaches a pin beside a new or moved cell can lose its access
+# there, and the router then stops at the end with DRT-1231 or DRT-0206 on
+# a net that repair did not touch. Clock nets keep their wires.
+set reach [expr {2 * [[lindex [$block getRows] 0] getSpacing]}]
+set bins [dict create]
+foreach inst [$block getInsts] {
+    set box [$inst getBBox]
+    dict lappend bins [$box yMin],[expr {[$box xMin] / 5000}] $inst
+}
+set neighbours 0
+foreach inst $changed_insts {
+    set box [$inst getBBox]
+    set left [expr {[$box xMin] - $reach}]
+    set right [expr {[$box xMax] + $reach}]
+    for {set column [expr {$left / 5000 - 1}]} {$column <= $right / 5000} {incr column} {
+        if {![dict exists $bins [$box yMin],$column]} continue
+        foreach other [dict get $bins [$box yMin],$column] {
+            set near [$other getBBox]
+            if {[$near xMax] < $left || [$near xMin] > $right || [dict exists $changed_names [$other getName]]} continue
+            foreach iterm [$other getITerms] {
+                set net [$iterm getNet]
+                if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] eq "CLOCK"} continue
+                if {![dict exists $changed_nets [$net getName]]} {
+                    dict set changed_nets [$net getName] $net
+                    incr neighbours
+                }
+            }
+        }
+    }
+}
+puts "eco: $pass [dict size $changed_nets] nets to route again, $neighbours of them at neighbours"
+
+# Route the changed nets globally
+global_route -end_incremental -congestion_report_file [report_file eco_${corner}_${mode}_congestion.rpt]
+
+# Route in detail and fill
+# The router runs in a child session on the saved placement. If it still
+# stops on a net that repair did not touch (DRT-1231 or DRT-0206), the
+# child removes that net's wire and saves the placement again, and the
+# route starts over in a new session.
+set placed ${stem}_placed.odb
+write_db $placed
+set file [open ${stem}_nets.txt w]
+puts $file [dict keys $changed_nets]
+close $file
+set ::env(ECO_ROUTE_DB) $placed
+for {set attempt 1} {1} {incr attempt} {
+    if {![catch {exec [info nameofexecutable] -exit -no_init -threads $::env(NUM_CORES) [info script] \
+            >@ stdout 2>@ stderr}]} {
+        break
+    }
+    if {[lindex $::errorCode 0] ne "CHILDSTATUS" || [lindex $::errorCode 2] != 3 || $attempt >= $eco_route_attempts} {
+        error "eco: $pass detailed route failed in attempt $attempt"
+    }
+}
+unset ::env(ECO_ROUTE_DB)
+file delete $placed ${stem}_nets.txt
+
+# Time the new routes
+set spef ${stem}_output.spef
+extract_spef $::env(OUTPUT_DB) $spef
+read_spef $spef
+file delete $spef
+puts "eco: $pass [slacks] after the route, $added cells added"
