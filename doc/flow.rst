@@ -12,13 +12,15 @@ views that the top level reads, and the stages that both levels share.
 Running the flow
 ----------------
 
-Run every command from the repository root. The partition's flow uses four
-threads (``NUM_CORES=4``), and you can change that on the command line.
-The top level's stages run on eight threads (``TOP_THREADS`` in
-``flow/eab_top/eab_top.mk``, also applied in ``flow/eab_top/backend.mk``),
+Run every command from the repository root. The partition's stages run on
+four threads (``LINK_THREADS`` in ``flow/eab_link/eab_link.mk``) and the top
+level's on eight (``TOP_THREADS`` in ``flow/eab_top/eab_top.mk``, also
+applied in ``flow/eab_top/backend.mk``), whatever ``NUM_CORES`` says,
 because a stage repeats its result exactly only at the same thread count.
-Note that a ``NUM_CORES`` given on make's command line still overrides the
-eight, so leave it off when you build the top.
+The partition rebuilt twice from global routing at four threads gave the
+same DEF, netlist and SPEF (less the SPEF's date line), while the
+``.odb`` files differ in 1,317 bytes from global routing on (run record
+Partition repeatability).
 
 ==========================  ==========================================================
 Target                      Result
@@ -74,7 +76,9 @@ Database               Script                               Work
 reports                ``flow/common/report_placed.tcl``    timing per clock, size, SLVT share, overflow
 4_1_clock_tree         ``flow/common/clock_tree.tcl``       rx_clk and clk_core trees, clk_core root delay
 4_2_repair_timing      ``flow/common/repair_timing.tcl``    setup at the slow corner, hold at both
-4_3_shift_hold         ``flow/common/shift_hold.tcl``       hold in scan shift at both corners
+4_3_shift_hold         ``flow/common/shift_hold.tcl``       hold in scan shift at both corners, then the
+                                                            paths between the clock pins with the top's
+                                                            scan_clk lag (``scan_clk_lag``)
 5_1_global_route       ``flow/common/global_route.tcl``     routes, repair on routed parasitics
 5_2_antenna            ``flow/common/antenna.tcl``          antenna check and jumper repair
 5_3_detail_route       ``flow/common/detail_route.tcl``     detailed routing on M2 to M6
@@ -89,7 +93,40 @@ the run to GDS about 25 minutes on four threads, two thirds of it in
 detailed routing.
 
 The top level runs the common stages with its own settings and adds its
-own scripts in ``flow/eab_top/``. Its clock trunk, tree and balance stages
+own scripts in ``flow/eab_top/``. Its back end (``flow/eab_top/backend.mk``)
+has these stages after placement:
+
+=====================  ===================================  =============================================
+Database               Script                               Work
+=====================  ===================================  =============================================
+4_1_clock_trunk        ``clock_trunk.tcl``                  trunk, cluster taps, partition branches, scan
+                                                            clock gates beside the partition pins
+4_2_clock_tree         ``clock_tree.tcl``                   leaf trees below every gate and tap
+4_3_clock_balance      ``clock_balance.tcl``                SRAM clocks on leaves, delay buffers by region
+4_4_scan_clock         ``scan_clock.tcl``                   scan_clk delayed at the configuration mux by
+                                                            the divider's lag
+4_5_repair_timing      ``repair_timing.tcl``                func, slow corner, setup and hold
+4_6_repair_hold        ``repair_timing.tcl``                func, fast corner, hold
+4_7_shift_hold         ``repair_timing.tcl``                shift, slow corner, hold
+4_8_shift_hold_fast    ``repair_timing.tcl``                shift, fast corner, hold
+4_9_retime             ``repair_timing.tcl``                func, slow corner again, after shift's buffers
+5_1 to 5_4             common scripts                       global route, antenna, detailed route, fill
+5_5_eco_shift_slow,    ``flow/common/eco.tcl``              timing ECO on the extracted routed database,
+5_5_eco_shift_fast,                                         one corner and mode a pass, each routed again
+5_5_eco_func_slow,                                          before the next (``make top-eco``)
+5_5_eco
+6_final                ``flow/common/final.tcl``            DEF, netlist and SPEF of the ECO's database
+=====================  ===================================  =============================================
+
+Each repair and ECO pass runs in a session with one corner loaded, because
+with both corners loaded clk_cfg and clk_cfg_out take latency from both.
+In shift, OpenSTA passes no clock edge through an ICG whose SE is held at
+1, so these sessions leave test_mode free and hold only the clock muxes
+and the partition scan clock gates at their shift values
+(``open_shift_gates``). The ECO pass removes the fillers, repairs, legalizes
+only new and moved cells, routes incrementally in a child session
+(starting again without the offending wire after DRT-1231 or DRT-0206) and
+fills again. A pass with nothing to repair copies its input. Its clock trunk, tree and balance stages
 (``clock_trunk.tcl``, ``clock_tree.tcl`` and ``clock_balance.tcl``) share
 the procedures ``find_inst``, ``pin_net`` and ``tap_net``, which stand in
 ``flow/eab_top/clock_procs.tcl``.
@@ -318,7 +355,10 @@ that corner loaded, because with several corners loaded the fast view gets
 the slow clock-to-output and hides hold misses at the top level. The
 views are written from the functional SDC with ``port_drivers`` set to 0
 and the source latency set to 0, and each view's SDC as read is kept
-beside it. The view step fails if that SDC
+beside it. One view a corner serves both modes at the top, so the view
+step lifts the case analysis on test_mode, scan_en and scan_clk and makes
+scan_clk a clock (``view_free_ports``). The chain outputs then carry their
+shift arcs, and the rx inputs carry arcs against both clock pins. The view step fails if that SDC
 still sets a driving cell.
 
 By default the views come from ``6_final`` with its SPEF. The top level
@@ -361,9 +401,13 @@ top level spends between its own register or port and the partition pin.
 ==================  =============  ==========================================================
 Port                Budget         Derivation
 ==================  =============  ==========================================================
-rx_data[127:0]      input 500      480 ps at the top-level port, plus about 20 ps for the
-                                   top's port buffer and the 2 um to the partition pin. The
-                                   partition keeps 1,204.7 - 500 - 36 = 668.7 ps to R0.
+rx_data[127:0]      input 0 to     counted from the rx_clk pin, not the registers, because
+                    510            the PCS launches against rx_clk at the top's port and the
+                                   top takes the clock straight to the pin (2.3 ps of wire)
+                                   while each data bit passes an input buffer (24 to 28 ps at
+                                   SS on the first routed top). 480 ps at the port plus that
+                                   path gives 510. The partition pads its own inputs for hold
+                                   (2,162 buffers) and keeps 1,204.7 - 510 - 36 = 658.7 ps.
 core_rst_n          input 400      launched by the top's flop in the clock cluster: about
                                    60 ps clock to output, up to 130 um of buffered wire
                                    (about 150 ps) and up to 100 ps of skew between the
@@ -385,7 +429,8 @@ scan_in[1]          input 356      40% of clk_core, the clock of chain 1, in fun
 every port, shift   40%            4,000 ps in and out on scan_clk, as at the top level.
 ==================  =============  ==========================================================
 
-The minimum delays are 0, which is no easier than the top level's. The same
+The minimum delays are 0, which is no easier than the top level's. The
+rx_data entry is judged against the pin (``against = "pin"``). The same
 figures are held by ``signoff/eab_link.toml`` under ``[[timing.port]]``.
 
 Crossings

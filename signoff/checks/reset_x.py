@@ -72,7 +72,7 @@ def main():
         give_up(str(error))
     binary = os.path.join(arguments.out, "reset_x.vvp")
     top = os.path.splitext(os.path.basename(arguments.bench))[0]
-    run(["iverilog", "-g2012", "-o", binary, "-s", top, cells, *arguments.model, *sources, arguments.bench],
+    run(["iverilog", "-g2012", "-I", os.path.dirname(os.path.abspath(arguments.bench)), "-o", binary, "-s", top, cells, *arguments.model, *sources, arguments.bench],
         os.path.join(arguments.out, "iverilog.log"), CHECK)
     log = os.path.join(arguments.out, "vvp.log")
     run(["vvp", "-n", binary], log, CHECK, timeout=3600)

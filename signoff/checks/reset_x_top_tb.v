@@ -114,17 +114,10 @@ module reset_x_top_tb;
             check("clk_cfg_out", ^clk_cfg_out);
             check("scan_out", ^scan_out);
         end
-        if (cycle == RELEASE_AT + CHECK_CYCLES) begin
-            $display("reset_x: checked %0d samples from cycle %0d, %0d unknown", samples, CHECK_FROM, unknown);
-            $finish;
-        end
+        if (cycle == RELEASE_AT + CHECK_CYCLES)
+            finish_check;
     end
 
-    task check(input [8*16-1:0] name, input value);
-        if (value === 1'bx) begin
-            unknown = unknown + 1;
-            $display("reset_x: unknown %0s at cycle %0d", name, cycle);
-        end
-    endtask
+    `include "reset_x_check.vh"
 
 endmodule
