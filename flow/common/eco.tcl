@@ -223,12 +223,28 @@ foreach net [$block getNets] {
 }
 puts "eco: $pass $added cells added, $resized resized, $moved moved, $removed removed, [dict size $changed_nets] nets changed"
 
-# Keep the routed database when repair changed nothing
+# Keep the database when repair changed nothing
+# Only the last pass routes (ECO_ROUTE), since each detailed route sweeps
+# the whole die. It also routes the nets that earlier passes left unwired.
+set route_now [expr {![info exists ::env(ECO_ROUTE)] || $::env(ECO_ROUTE)}]
+set unwired {}
+foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getWire] ne "NULL"} continue
+    if {[llength [$net getITerms]] + [llength [$net getBTerms]] >= 2} {
+        lappend unwired $net
+    }
+}
 if {[llength $changed_insts] == 0 && $removed == 0 && [dict size $changed_nets] == 0} {
-    global_route -end_incremental
-    file copy -force $::env(INPUT_DB) $::env(OUTPUT_DB)
-    puts "eco: $pass nothing to repair, database written unchanged"
-    exit
+    if {!$route_now || ![llength $unwired]} {
+        global_route -end_incremental
+        file copy -force $::env(INPUT_DB) $::env(OUTPUT_DB)
+        puts "eco: $pass nothing to repair, database written unchanged"
+        exit
+    }
+    puts "eco: $pass nothing to repair, [llength $unwired] nets left unwired by earlier passes"
+}
+foreach net $unwired {
+    dict set changed_nets [$net getName] $net
 }
 
 # Legalize only the changed cells
@@ -300,6 +316,20 @@ puts "eco: $pass [dict size $changed_nets] nets to route again, $neighbours of t
 
 # Route the changed nets globally
 global_route -end_incremental -congestion_report_file [report_file eco_${corner}_${mode}_congestion.rpt]
+
+# Leave the detailed route to the last pass
+# The changed nets lose their wires, so the next pass extracts none of
+# them and estimates them from placement.
+if {!$route_now} {
+    foreach net [dict values $changed_nets] {
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+    }
+    write_db $::env(OUTPUT_DB)
+    puts "eco: $pass [dict size $changed_nets] nets left unwired for the last pass"
+    exit
+}
 
 # Route in detail and fill
 # The router runs in a child session on the saved placement. If it still
