@@ -183,6 +183,19 @@ which is clocked 324 ps (slow) before the latest register as described
 above. The divider's only clk_core paths are its reset and toggle inputs,
 which gain that much hold margin and lose as much setup margin.
 
+Generated tables
+----------------
+
+You regenerate the tables below with ``make trunk-tables``. It times the
+routed top (``build/eab_top_be/6_final.odb`` with its extracted
+parasitics) at SS, TT and FF in both modes, each in an openroad session of
+its own, and stops with an error when a trunk object is missing or a figure
+cannot be read. Another database can be given on the command line, and an
+empty SPEF estimates the parasitics from the placement (``make trunk-tables
+CLOCK_DB=build/eab_top_be/5_1_global_route.odb CLOCK_SPEF=``).
+
+.. include:: trunk_tables.rst
+
 Known limits
 ------------
 
