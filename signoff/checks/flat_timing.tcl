@@ -223,11 +223,16 @@ if {$mode eq "func"} {
 
     # Sort the sinks
     # The skew target counts registers only, so the SRAMs are measured
-    # apart.
+    # apart. all_registers also finds the partitions' rx registers through
+    # the scan clock gate, which test_mode holds shut, so a pin counts only
+    # where clk_core arrives.
     set flops {}
     set srams {}
+    set held 0
     foreach pin [all_registers -clock clk_core -clock_pins] {
-        if {[get_full_name $pin] in $dividers} {
+        if {"clk_core" ni [lmap clock [get_property $pin clocks] {get_full_name $clock}]} {
+            incr held
+        } elseif {[get_full_name $pin] in $dividers} {
             puts "flat_timing: [get_full_name $pin] drives a generated clock and is no sink"
         } elseif {[get_property [get_lib_cells -of_objects [get_cells -of_objects $pin]] is_memory]} {
             lappend srams $pin
@@ -235,7 +240,7 @@ if {$mode eq "func"} {
             lappend flops $pin
         }
     }
-    puts "flat_timing: clk_core sinks: [llength $flops] registers, [llength $srams] SRAMs apart"
+    puts "flat_timing: clk_core sinks: [llength $flops] registers, [llength $srams] SRAMs apart, $held clock pins that clk_core does not reach"
 
     # Report the registers' figures
     set started [clock milliseconds]
