@@ -13,6 +13,9 @@ if {![info exists eco_setup_margin]} {
 if {![info exists eco_hold_margin]} {
     set eco_hold_margin 5
 }
+if {![info exists eco_slew_margin]} {
+    set eco_slew_margin 10
+}
 if {![info exists eco_route_attempts]} {
     set eco_route_attempts 3
 }
@@ -178,10 +181,17 @@ foreach net [$block getNets] {
     dict set before_pins [$net getName] [net_pins $net]
 }
 
+# Repair slew and capacitance in functional mode
+# The top's repair on global routes kept no slew margin, and its extracted
+# slews came out over the limit on long nets (0.423 ns against 0.32 ns).
+global_route -start_incremental
+if {$mode eq "func"} {
+    repair_design -slew_margin $eco_slew_margin
+}
+
 # Repair setup at the slow corner and hold at each
 # Buffer removal is left out because it would take back the hold buffers
 # that an earlier pass in the other mode inserted.
-global_route -start_incremental
 if {$corner eq "slow"} {
     repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100 -skip_buffer_removal
 }
