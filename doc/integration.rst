@@ -12,11 +12,13 @@ views only to look inside eab_top, for example for flat timing, LVS or a
 merged GDS. The block is timed for 1.125 GHz at SS (0.63 V, 100 C), with
 hold also met at FF.
 
-This is a draft. Rows marked *from the release run* are filled in from
-the release run of both levels. Every other figure is a design value
-from the constraints, the sign-off limits or the floorplan, and the
-ports, formats and registers are those of the Kalamazoo-EAB interface
-document.
+Measured figures come from release 1.0's ``make signoff`` (commit
+72afcb2, see the README). Every other figure is a design value from the
+constraints, the sign-off limits or the floorplan, and the ports, formats
+and registers are those of the Kalamazoo-EAB interface document. Note that
+release 1.0 is not signed off: clock-pin slew on one leaf, data slew on
+two chain outputs, block-wide clk_core skew (138.8 ps at SS against
+100 ps) and flat shift hold at the rx reset synchronizers stay open.
 
 Outline and pins
 ----------------
@@ -84,12 +86,12 @@ block's registers, so you need that arrival to align your own clock.
 ==============================================  ========  ========================
 Figure                                          Limit     Routed
 ==============================================  ========  ========================
-clk_core insertion, latest register, SS         595 ps    *from the release run*
-clk_core mean register arrival, SS / TT / FF              *from the release run*
-clk_core spread over the four partition pins    25 ps     *from the release run*
-clk_cfg insertion, latest register, SS          714 ps    *from the release run*
-clk_cfg_out delay from the clk_core pin, SS/FF            *from the release run*
-rx_clkN insertion, SS                           350 ps    *from the release run*
+clk_core insertion, latest register, SS         595 ps    538.1 ps
+clk_core mean register arrival, SS / TT / FF              454.8 / 340.5 / 274.7 ps
+clk_core spread over the four partition pins    25 ps     10.5 ps (SS)
+clk_cfg insertion, latest register, SS          714 ps    546.6 ps
+clk_cfg_out delay from the clk_core pin, SS/FF            not measured in release 1.0
+rx_clkN insertion, SS                           350 ps    228.9 ps
 ==============================================  ========  ========================
 
 The AXI4-Lite master must be clocked by clk_cfg_out, and it samples its
@@ -171,8 +173,8 @@ ports therefore rests on the partition's input padding.
 ==================================================  ========================
 Figure                                              Routed
 ==================================================  ========================
-worst setup slack at the rx, egress and AXI ports   *from the release run*
-worst hold slack at the rx data ports, FF           *from the release run*
+worst setup slack of the top, ports included, SS    +15.4 ps
+worst hold slack of the top, ports included, FF     +5.3 ps
 ==================================================  ========================
 
 Egress and credits
@@ -221,10 +223,10 @@ Figure                                  Value
 ======================================  ====================================
 fakeram7_128x64 (16 deskew banks)       4.0 mW each, assumed
 fakeram7_256x32 (schedule)              2.0 mW, assumed
-eab_link power, SS                      *from the release run*
-eab_top power with four partitions      *from the release run*
-static IR drop in eab_link, VDD / VSS   limit 0.5%, *from the release run*
-static IR drop in eab_top, VDD / VSS    limit 2.5%, *from the release run*
+eab_link power, TT                      9.5 mW (sign-off's power corner)
+eab_top power with four partitions      178.2 mW, TT
+static IR drop in eab_link, VDD / VSS   0.21% / 0.22% (limit 0.5%)
+static IR drop in eab_top, VDD / VSS    1.02% / 1.03% (limit 2.5%)
 ======================================  ====================================
 
 Reserved M7 bands
@@ -263,17 +265,17 @@ Scan
 The block has 16 mux-scan chains on scan_in[15:0] and scan_out[15:0]. Each
 chain stays in one clock domain and needs no lockup latch. Every scan flop
 has only an inverted output, so a chain inverts at every flop. The scan
-check of the release run gives the length and polarity of each chain.
+check of release 1.0 gave these lengths, and every chain passed its flush.
 
 ==============  ==========================================  ======================
 Chains          Flops                                       Length
 ==============  ==========================================  ======================
 0, 2, 4, 6      rx_clk flops of u_link0 to u_link3          2,979 each
 1, 3, 5, 7      clk_core flops of u_link0 to u_link3        193 each
-8               ungated clk_core flops                      *from the release run*
-9 to 12         deskew region of plane 0 to 3               *from the release run*
-13, 14          merge and egress, south and north half      *from the release run*
-15              clk_cfg flops                               *from the release run*
+8               ungated clk_core flops                      1,023
+9 to 12         deskew region of plane 0 to 3               1,080 each
+13, 14          merge and egress, south and north half      1,833 each
+15              clk_cfg flops                               100
 ==============  ==========================================  ======================
 
 In shift the tester holds the ports as follows.

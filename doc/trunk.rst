@@ -119,12 +119,14 @@ enable taps            12, 12, 12                523.1 to 528.7
 clk_cfg registers      5 on the divider tap      524.7
 =====================  ========================  ======================
 
-Measured results
+First routed run
 ----------------
 
-The figures below are from ``make top-clocks`` on the routed top
+The figures below are from ``make top-clocks`` on the first routed top
 (``build/eab_top_be/6_final.odb`` with its extracted parasitics, commit
-17da0fb), each corner in a session of its own. They rest on the partition
+17da0fb), each corner in a session of its own, before the taps behind the
+partitions, the scan clock gates and the scan_clk buffering. Release
+1.0's figures are in the generated tables below. They rest on the partition
 abstract and the typical-only SRAM views, so they are estimates.
 
 Arrival at the partition clk_core pins, earliest and latest, in ps:

@@ -530,3 +530,25 @@ record from them and nothing reaches the egress, and the plane's idle count
 only restarts a few cycles later. A test would have to stop the clock just
 after a marker with the write pointer at a known place, which the ports do
 not show, so this survivor stays open.
+
+Release run's draw
+~~~~~~~~~~~~~~~~~~
+
+The partition scan clock gates (rtl/top/eab_scan_gate.v) entered the RTL
+after the runs above, which moved the top's draw. In release 1.0's
+``make signoff`` the testbench caught 93.3% of the overall draw and 95.0%
+of the control draw at the top, and 93.3% and 90.0% at the partition. The
+survivors were the top's mutants 19, 21 and 97 and the partition's 20, 25,
+92 and 107. CI on a clean clone of commit 72afcb2 drew the same top
+mutants (93.3% and 95.0%) and, at the partition, 20, 21, 26, 92 and 107
+(90.0% and 90.0%), the draw of the runs above. Top 21 is the enable step count above (top 20 in the earlier
+draw), top 97 the lock-lost spacing, and link 25 the wait for the parked
+pointer (26 above).
+
+Mutant 19 (top) holds the clock input of u_scan_gate2 at 0, so partition 2
+gets no scan clock at its scan_clk pin. The gate passes a clock only while
+test_mode is 1, and the testbench runs functional mode only, because the
+scan chains are stitched after placement and do not exist in the RTL. No
+test of the bench can see it. The scan flush check on the routed netlist
+drives every chain through both clock pins of each partition and would
+fail on such a gate, but it was not run on a netlist with this mutant.

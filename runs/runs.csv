@@ -30,3 +30,9 @@ eab_link,final,link_route4,22b612e,70.2,0,329.0,0,7.4,0,2299.7,14442,64.3,0
 eab_top,placement,top_place_final,310b056,-18.7,-35.5,480.7,0,39.5,0,,35995,,
 eab_top,global_route,top_grt_final,17da0fb,20.1,,,,13.3,0,,,,
 eab_top,final,top_route_final,17da0fb,7.1,0,,,-300.5,0,6878.7,35771,55.8,250
+eab_link,final,link_release_1_0,530791c,69.9,0,179.5,0,11.8,0,2376.0,15520,66.0,0
+eab_link,final,link_repeat_a,530791c,69.9,0,179.5,0,11.8,0,2376.0,15520,66.0,0
+eab_link,final,link_repeat_b,530791c,69.9,0,179.5,0,11.8,0,2376.0,15520,66.0,0
+eab_top,clock_tree,top_cts_release_1_0,dba98a9,86.9,,,,17.9,,,,,
+eab_top,global_route,top_grt_release_1_0,dba98a9,32.8,,,,15.5,0,,,,
+eab_top,final,top_route_release_first,dba98a9,15.7,0,,,5.5,0,6893.1,44454,55.9,0
