@@ -89,7 +89,7 @@ Figure                                          Limit     Routed
 clk_core insertion, latest register, SS         595 ps    538.1 ps
 clk_core mean register arrival, SS / TT / FF              454.8 / 340.5 / 274.7 ps
 clk_core spread over the four partition pins    25 ps     10.5 ps (SS)
-clk_cfg insertion, latest register, SS          714 ps    546.6 ps
+clk_cfg insertion, latest register, SS          714 ps    546.7 ps
 clk_cfg_out delay from the clk_core pin, SS/FF            not measured in release 1.0
 rx_clkN insertion, SS                           350 ps    228.9 ps
 ==============================================  ========  ========================

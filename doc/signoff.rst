@@ -262,11 +262,8 @@ checks_late_clock_leaf.sdc     flat_timing   the leaf buffer of one clk_core reg
 Results on the present databases
 --------------------------------
 
-The partition's figures are from its fourth routed run (the run record
-eab_link routing and sign-off, commit 22b612e), whose sign-off run ended
-with SIGNOFF PASS. The top's are from its first routed run (the run
-record eab_top routing, commit 17da0fb), ``build/eab_top_be/6_final.odb``
-with its netlist and SPEF.
+The figures below are from release 1.0's ``make signoff`` (commit 72afcb2,
+see the README), on the final databases of both levels.
 
 ==============================  ==========  ====================================================
 Check                           Level       Result
@@ -278,63 +275,57 @@ reset check, netlist            eab_link    pass, 416 samples, none unknown
 reset check, RTL                eab_top     pass, 412 samples, none unknown
 reset check, netlist            eab_top     pass, 412 samples, none unknown
 targets                         eab_link    pass, every target met
-targets                         eab_top     open, IR drop missed
-flat timing, partition alone    eab_link    pass, +70.2 ps setup, +7.4 ps hold, as sign-off
-flat timing                     eab_top     open, hold missed at the fast corner and in shift,
-                                            clk_core skew missed
+targets                         eab_top     pass, every target met
+flat timing, partition alone    eab_link    pass, +69.9 ps setup, +11.2 ps hold, 22.3 ps skew
+flat timing                     eab_top     open, shift hold missed at the rx reset
+                                            synchronizers, clk_core skew missed
 ==============================  ==========  ====================================================
 
 =====================================  ==================  ========================  ==========
 Target                                 eab_link 6_final    eab_top 6_final           Limit
 =====================================  ==================  ========================  ==========
-clk_core insertion                     205.6 ps            586.5 ps                  595 ps
-clk_core skew (late arrivals alone)    37.1 ps (11.5)                                80 ps
-clk_core spread over partition pins                        2.7 ps                    25 ps
-rx_clk insertion                       217.6 ps            220.1 ps                  350 ps
-rx_clk skew (late arrivals alone)      35.3 ps (6.4)       35.5 ps                   80 ps
-clk_cfg insertion                                          528.0 ps                  714 ps
+clk_core insertion                     209.6 ps            538.1 ps                  595 ps
+clk_core skew (late arrivals alone)    40.3 ps (14.9)                                80 ps
+clk_core spread over partition pins                        10.5 ps                   25 ps
+rx_clk insertion                       226.1 ps            228.9 ps                  350 ps
+rx_clk skew (late arrivals alone)      41.9 ps (12.8)      42.2 ps                   80 ps
+clk_cfg insertion                                          546.7 ps                  714 ps
 clk_core flops behind a gate                               89.6% (8,758 of 9,780)    85%
-worst gate enable setup slack                              367.6 ps (slow)           0 ps
-SLVT share                             4.8%                4.7% (4.8% block)         25%
-utilization at the floorplan           58.0% (63.9% now)   52.0% (55.8% now)         58%, 52%
+worst gate enable setup slack                              379.0 ps (slow)           0 ps
+SLVT share                             4.5%                4.7% (4.6% block)         25%
+utilization at the floorplan           58.0% (66.0% now)   52.0% (55.9% now)         58%, 52%
 widest channel, cells in channels                          11.8 um, none             12 um
-free M7 tracks                                             74.8%                     33.3%
-static IR drop                         0.28%               7.4%                      1.0%, 2.0%
+free M7 tracks                                             75.0%                     33.3%
+static IR drop                         0.22%               1.03%                     0.5%, 2.5%
 =====================================  ==================  ========================  ==========
 
-Flat timing of the whole block (four corners and modes, top and partition
-netlists with their SPEF) gives:
+Flat timing of the whole block (top and partition netlists with their
+SPEF) gives:
 
 ==========  ======  ==========  ==========
 Mode        Corner  Setup (ps)  Hold (ps)
 ==========  ======  ==========  ==========
-func        slow    7.1         6.8
-func        fast    244.2       -23.7
-shift       slow    591.9       -789.8
-shift       fast    508.6       -591.4
+func        slow    15.4        10.4
+func        fast    247.6       1.9
+shift       slow    5,032.4     -54.0
+shift       fast    5,312.3     -49.2
 ==========  ======  ==========  ==========
 
-It meets func hold at the slow corner on the rx data paths that the top's
-sign-off run, timed against the partition's views, misses by 87.6 ps. The
-func hold miss at the fast corner is inside the AXI slave on clk_cfg, and
-the shift misses are inside the partitions, from rx_clk registers to the
-clk_core synchronizers.
-
-The block-wide clk_core skew over 9,780 registers (772 of them in the
-partitions) misses its target at both corners:
+The shift hold misses lie on four paths only, from each rxN_rst_n port to
+the first stage of its partition's rx reset synchronizer (run record Scan
+shift as a mode). The block-wide clk_core skew over 9,780 registers (772
+of them in the partitions) gives:
 
 ======  =========  ===================  ===========================
 Corner  Skew (ps)  Late arrivals alone  Credit at the common pin
 ======  =========  ===================  ===========================
-slow    180.1      144.6 ps             31.4 ps at clk_cluster4456
-fast    126.3      105.1 ps             16.6 ps at clk_cluster4456
+slow    138.8      105.9 ps             24.3 ps at clk_cluster4587
+fast    95.8       76.4 ps              14.1 ps at clk_cluster4587
 ======  =========  ===================  ===========================
 
-The latest register is u_planes.u_plane3.idle_cycles[4] on the ungated
-clock, and the earliest is in u_deskew0 behind u_gate_deskew0
-(record_valid at the slow corner, read_register[46] at the fast corner).
-No partition register sets either figure. The same figures without the
-credit are 211.4 ps and 142.9 ps.
+The latest register is u_deskew0.stage0_data[47] behind u_gate_deskew0,
+and the earliest u_planes.u_plane1.idle_cycles[0] on the ungated clock,
+with their common point at the clock cluster.
 
 Not checked
 -----------

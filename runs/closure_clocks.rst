@@ -155,7 +155,7 @@ Release 1.0
 Figure                                         First routed top    Release 1.0
 =============================================  ==================  ==================
 clk_core skew, flat with CRPR, SS / FF         180.1 / 126.3 ps    138.8 / 95.8 ps
-clk_core late spread, flat, SS / FF            144.6 / 105.1 ps    106.0 / 76.4 ps
+clk_core late spread, flat, SS / FF            144.6 / 105.1 ps    105.9 / 76.4 ps
 clk_core insertion, partition flops included   586.5 ps            538.1 ps
 spread over the partition pins, SS             2.7 ps              10.5 ps
 clock-pin slew, TT (sign-off)                  156.2 ps, 16 pins   115.7 ps, 17 pins

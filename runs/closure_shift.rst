@@ -63,7 +63,7 @@ clk_cfg_out output hold, shift              -272.4 ps           a clock, no chec
 slew at the root muxes' B1 inputs, SS       1.75 ns             63.7 ps
 test ports without a buffer                 25                  0
 untimed endpoints in shift                  scan_out[0:7]       none
-flat shift hold, SS / FF                    -789.8 ps / --      -54.1 / -49.2 ps
+flat shift hold, SS / FF                    -789.8 ps / --      -54.0 / -49.2 ps
 ==========================================  ==================  ==================
 
 Flat shift hold still misses, on four paths only: from each rxN_rst_n

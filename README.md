@@ -9,51 +9,118 @@ against a 256-slot schedule and delivers the cells in sequence order on a
 1.125 GHz at the slow corner: four hardened link partitions (eab_link) and a
 top level (eab_top) with 17 SRAM macros.
 
-![eab_top routed](runs/eab_top_final.png)
+<img src="runs/eab_top_final.png" alt="eab_top routed" width="480">
 
 ## Status
 
-The design is **not signed off**. The link partition is routed to GDS and
-its full sign-off run gives SIGNOFF PASS. The top level is routed to GDS on
-its frozen outline. Its full sign-off run passes 22 checks, LVS among
-them, and misses seven (slack, clocks, electrical, constrained, routing,
-DRC and IR drop). Every miss stands in `signoff/pending` with its figure
-and cause.
+The design is **not signed off**. Release 1.0 is commit 72afcb2, at
+which `make signoff` gave the figures below.
 
-| Target | Limit | Measured | Run (commit) |
+- eab_link gives SIGNOFF PASS, and every own script passes on it.
+- eab_top gives SIGNOFF OPEN: 27 checks pass, setup and hold in both
+  modes at every corner, DRC, LVS, IR drop, routing and the levels check
+  among them. Two stay open: clock-pin slew on one leaf of the west tap
+  (115.7 ps at TT against 60 ps), and data slew on the chain outputs of
+  partition 1 (423 ps at SS against 320 ps).
+- The own scripts pass on eab_top except flat timing: block-wide clk_core
+  skew is 138.8 ps at SS against 100 ps, and flat shift hold misses by
+  54.0 ps on the first stage of each partition's rx reset synchronizer.
+
+Each miss stands in `signoff/pending` with its figure and cause, and the
+run records in `runs/` give the report lines.
+
+## Targets
+
+Figures from release 1.0's `make signoff` (below). Slack is the worst
+over every path group of the mode; "flat" figures come from the own flat
+timing of both netlists with their SPEF.
+
+| Target (specification) | Limit | Measured | Source |
 |---|---|---|---|
-| egress throughput, full load, every cell delivered | at least 424.0 Gb/s | 424.53 Gb/s | bench test=workload, eab_link sign-off (22b612e) |
-| eab_link sign-off, both modes, SS/TT/FF | SIGNOFF PASS | SIGNOFF PASS | eab_link run 4 (22b612e) |
-| eab_link setup, clk_core / rx_clk, routed | met | +70.2 / +329.0 ps | eab_link run 4 (22b612e) |
-| eab_link hold, routed | met | +7.4 ps | eab_link run 4 (22b612e) |
-| eab_link static IR drop | 1.0% | 0.28% | eab_link run 4 (22b612e) |
-| eab_link cells (planned 20,000) | estimate | 12,658 synthesized, 14,442 routed | link_synth_depth14, link_route4 (f253f7f, 22b612e) |
-| eab_top cells of its own (planned 17,000) | estimate | 35,792 synthesized, 9,109 flops | top_place_final, run L (310b056) |
-| outline at RTL freeze, eab_link / eab_top | 58% / 52% | 89.856 x 42.12 um, 58.0% / 173.394 x 222.48 um, 52.0% | floorplan stages (310b056) |
-| eab_top sign-off, both modes, SS/TT/FF | SIGNOFF PASS | SIGNOFF OPEN: 22 checks pass, 7 open (pending list) | eab_top full run (17da0fb) |
-| eab_top setup, routed, worst of all corners and modes | met | +7.1 ps | eab_top full run (17da0fb) |
-| eab_top hold, routed, func | met | -87.6 ps on rx data at the partition pins against the views; +6.8 ps (SS) and -23.7 ps (FF) flat | eab_top full run, own flat timing (17da0fb) |
-| eab_top hold, routed, shift | met | -300.5 ps | eab_top full run (17da0fb) |
-| eab_top global-route overflow / router violations | 0 / 0 | 0 / 8 (M4 spacing where stacked banks abut) | eab_top route, run L (17da0fb) |
-| eab_top clk_core insertion / pin spread, routed | 595 / 25 ps | 586.5 / 2.7 ps | own targets check on 6_final (17da0fb) |
-| eab_top clk_core skew, block-wide, routed | 100 ps | 211.4 ps (144.6 ps on late arrivals) | own targets check on 6_final (17da0fb) |
-| eab_top clk_cfg insertion, gate-enable setup | 714 ps, met | 528.0 ps, +367.6 ps or better | own targets check on 6_final (17da0fb) |
-| eab_top static IR drop | 2.0% | 7.39% (VSS) | eab_top full run (17da0fb) |
-| eab_top DRC | 0 | 250 (M6.W.3, 248 of them at the east edge's M6 pins) | eab_top full run (17da0fb) |
-| SLVT share | at most 25% | 4.8% (eab_link), 4.7% (eab_top) | own targets checks on 6_final (22b612e, 17da0fb) |
-| scan shift simulation, every chain | passes | eab_link 2 chains, eab_top 16 chains (21,797 flops) pass | own scan flush on 6_final (22b612e, 17da0fb) |
-| mutants caught, eab_top / eab_link | 85% overall, 70% control | 90% / 90% overall | CI run on a clean clone (17da0fb) |
-| line / branch coverage, eab_top | 90% / 90% | 99.8% / 98.9% | CI run on a clean clone (17da0fb) |
+| eab_link setup, func, SS / FF | met | +69.9 / +290.6 ps | sign-off |
+| eab_link hold, func, SS / FF | met | +31.5 / +13.4 ps | sign-off |
+| eab_link setup / hold, shift, SS / FF | met | +5,063 / +5,397 ps, +25.5 / +11.2 ps | sign-off |
+| eab_top setup, func, SS / FF | met | +15.4 / +247.1 ps | sign-off |
+| eab_top hold, func, SS / FF | met | +10.4 / +5.3 ps | sign-off |
+| eab_top setup / hold, shift, SS / FF | met | +5,059 / +5,346 ps, +10.4 / +5.3 ps | sign-off |
+| whole block, flat, func: setup / hold at SS, hold at FF | met | +15.4 ps / +10.4 ps, +1.9 ps | own flat timing |
+| whole block, flat, shift hold, SS / FF | met | **-54.0 / -49.2 ps**, missed (rx reset synchronizers' first stage) | own flat timing |
+| clk_core insertion, partition flops included | 595 ps | 538.1 ps | own targets |
+| clk_core skew, block-wide, flat (CRPR), SS / FF | 100 ps | **138.8** / 95.8 ps, missed (105.9 / 76.4 ps late spread) | own flat timing |
+| clk_core skew in the partition | 80 ps | 40.3 ps (14.9 ps late spread) | own targets, eab_link |
+| clk_core spread over the four partition pins, SS / TT / FF | 25 ps | 10.5 / 10.2 / 9.5 ps | own targets |
+| rx_clk insertion from the top's port / in the partition | 350 ps | 228.9 / 226.1 ps | own targets |
+| rx_clk skew | 80 ps | 42.2 ps | own targets |
+| clk_cfg insertion | 714 ps | 546.7 ps | own targets |
+| clk_core flops behind a regional gate | 85% | 89.6% (8,758 of 9,780) | own targets |
+| gate-enable setup slack, SS / TT / FF | 0 ps | 379.0 / 517.0 / 597.7 ps | own targets |
+| data slew, eab_top, every corner and mode | 320 ps | **423 ps** at the port buffer of scan_out[2], missed on 4 pins at SS | sign-off |
+| clock-pin slew at TT | 60 ps | eab_link 21.1 ps, eab_top **115.7 ps**, missed on 17 pins | sign-off |
+| SLVT share, eab_link / block | 25% | 4.5% / 4.6% | own targets |
+| static IR drop, eab_link (VDD / VSS) | 0.5% | 0.21% / 0.22% | sign-off |
+| static IR drop, eab_top (VDD / VSS) | 2.5% | 1.02% / 1.03% | sign-off |
+| egress throughput at full load | 424.0 Gb/s | 424.53 Gb/s | bench test=workload |
+| cells, eab_link (planned 20,000) | estimate | 12,658 synthesized, 15,520 routed | sign-off |
+| cells, eab_top's own (planned 17,000) | estimate | 35,775 synthesized, 44,470 placed and routed | sign-off |
+| utilization at the floorplan, eab_link / eab_top | 58% / 52% | 58.0% / 52.0% | own targets |
+| outline, eab_link / eab_top | 3,784.8 / 38,577.0 um2 | 89.856 x 42.12 / 173.394 x 222.48 um | sign-off goals |
+| plain channels between partitions | 12 um | 11.8 um, no cell in them | own targets |
+| M7 left to the cross-port buses | one third | 75.0% of tracks free, ten bands of 91 tracks | own targets |
+| DRC / router markers, eab_top | 0 | 0 / 0 | sign-off |
+| scan flush, every chain | passes | eab_link 2 chains, eab_top 16 chains (21,797 flops) | own scan flush |
+| four-state reset, RTL and netlist | no unknown output | passes at both levels | own reset check |
+| mutants caught, overall / control, eab_top / eab_link | 85% / 70% | 93.3 / 95.0%, 93.3 / 90.0% | sign-off |
+| line / branch coverage, eab_top | 90% / 90% | 99.8% / 98.9% | sign-off |
 
-Open items stand in `signoff/pending`, and the run records in `runs/` give
-each figure's report lines.
+## Release 1.0
+
+Release 1.0 is commit 72afcb2. Its figures were made in these steps, each
+by make or by `signoff` on this machine:
+
+1. `make signoff` on an empty `build/` at commit dba98a9. It built both
+   levels to GDS, ran both sign-off runs and the own scripts (the flat
+   check's sink filter came in at b640b4a while it ran). eab_link gave
+   SIGNOFF PASS. eab_top missed only clock-pin slew and data slew (35 pins
+   at SS), besides pending rows that had nothing left to fail.
+2. The ECO stage gained a slew repair (5aad003), and the plan check's bank
+   keep-outs followed the bank gap (72afcb2).
+3. `make signoff` at 72afcb2 on that build. The content stamps reran the
+   top's ECO stage and every stage after it, and took every earlier stage
+   as built. Both sign-off runs recorded their figures in
+   `runs/signoff.csv`.
+4. `signoff run --release` on both levels.
+
+| Run | Verdict |
+|---|---|
+| `signoff run signoff/eab_link.toml` | SIGNOFF PASS, 27 checks pass |
+| `signoff run signoff/eab_top.toml` | SIGNOFF OPEN, 27 checks pass, clocks and electrical open |
+| `signoff run signoff/eab_link.toml --release` | SIGNOFF PASS, 28 checks pass |
+| `signoff run signoff/eab_top.toml --release` | SIGNOFF FAIL, 28 checks pass, clocks and electrical fail (nothing may be open) |
+| `make checks` | eab_link: all pass. eab_top: scan flush, reset checks and targets pass, flat timing fails (skew and shift hold) |
+
+The partition was also rebuilt twice from global routing, and gave the
+same DEF, netlist and SPEF (run record Partition repeatability).
+
+## Hand-off views
+
+`make handoff`, after `make signoff`, writes both levels' views into
+`build/handoff/`, with a manifest of every file, its SHA-1, the commit and
+the database that made it: GDS, LEF (the top's opens the ten reserved M7
+bands), Liberty for SS, TT and FF, the routed netlist with and without
+supply pins, SPEF and the SDC of each mode. The Kalamazoo-EAB flow
+document, section Hand-off, says what each is for, and the integration
+notes say how to use them.
 
 ## RTL freeze
 
-The RTL is frozen at commit d0b7e53, the last commit that changes `rtl/`.
-The outline of each level follows from that netlist (Kalamazoo-EAB
-specification, section Outline at RTL freeze). From here on an RTL change
-needs a reason from a report, a review or a failing test.
+The RTL was frozen at commit d0b7e53. The outline of each level follows
+from that netlist (Kalamazoo-EAB specification, section Outline at RTL
+freeze). One change followed, for a reason from a report: flat timing of
+the first routed top missed shift hold by 789.8 ps between each
+partition's two clock pins, so each partition's scan_clk pin now follows
+its own clk_core branch through a gate with test_mode (rtl/top/eab_top.v,
+rtl/top/eab_scan_gate.v; Kalamazoo-EAB design review, finding L1). The
+partition's RTL is unchanged.
 
 ## Using the repository
 
@@ -80,8 +147,11 @@ through placement on the placed partition's views with the same checks, and
 | `make top-clocks` | the top's clock report (arrivals, insertion, skew, gate enables) at each corner |
 | `make checks`, `make checks-test` | the project's own sign-off scripts, and each on its bad input |
 | `make signoff` | every level from a clean checkout to GDS, `signoff` on each and the own scripts (hours; outside CI) |
+| `make top-eco` | the top's timing ECO on its routed database |
+| `make trunk-tables` | `doc/trunk_tables.rst` from the top's final database |
+| `make handoff` | the hand-off views of both levels in `build/handoff/` |
 
 The documents are in `doc/`: the specification, the interface (ports,
-formats, registers), the design review, the partition, datapath and control
-designs, the floorplan, the flow, the protocol models and the verification
-plan.
+formats, registers), the integration notes, the design review, the
+partition, datapath and control designs, the floorplan, the clock trunk,
+the flow, the protocol models and the verification plan.
