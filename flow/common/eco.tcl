@@ -80,18 +80,8 @@ if {[info exists ::env(ECO_ROUTE_DB)]} {
     puts "eco: $pass $markers router violations, $violations antenna violations"
 
     # Fill the gaps again in every flavour
-    set fillers {}
-    foreach name $fill_cells {
-        regsub {_[A-Z]+$} $name {} base
-        foreach lib [[ord::get_db] getLibs] {
-            foreach master [$lib getMasters] {
-                if {[string match ${base}_* [$master getName]]} {
-                    lappend fillers [$master getName]
-                }
-            }
-        }
-    }
-    filler_placement [lsort -unique $fillers]
+    source flow/common/fillers.tcl
+    filler_placement [filler_masters $fill_cells]
     check_placement -verbose
     save_stage
     exit

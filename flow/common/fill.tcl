@@ -1,26 +1,13 @@
 # Filler cells
 
 source flow/common/open.tcl
+source flow/common/fillers.tcl
 read_db $::env(INPUT_DB)
-
-# Find each filler in every flavour
-# A gap takes the implant of its row's cells, so the placer needs the
-# listed fillers in each threshold flavour that the kit has.
-set fillers {}
-foreach name $fill_cells {
-    regsub {_[A-Z]+$} $name {} base
-    foreach lib [[ord::get_db] getLibs] {
-        foreach master [$lib getMasters] {
-            if {[string match ${base}_* [$master getName]]} {
-                lappend fillers [$master getName]
-            }
-        }
-    }
-}
-puts "fill: [lsort -unique $fillers]"
+set fillers [filler_masters $fill_cells]
+puts "fill: $fillers"
 
 # Fill every gap in the rows
-filler_placement [lsort -unique $fillers]
+filler_placement $fillers
 check_placement -verbose
 
 save_stage

@@ -108,7 +108,7 @@ $(LINK)/5_3_detail_route.odb: $(call hashes,eab_link,$(LINK)/5_2_antenna.odb flo
 	$(call run_stage,eab_link,5_3_detail_route,flow/common/detail_route.tcl,$(LINK)/5_2_antenna.odb)
 	@grep "^detail_route" $(LINK)/logs/5_3_detail_route.log
 
-$(LINK)/5_4_fill.odb: $(call hashes,eab_link,$(LINK)/5_3_detail_route.odb flow/common/fill.tcl $(LINK_SETTINGS))
+$(LINK)/5_4_fill.odb: $(call hashes,eab_link,$(LINK)/5_3_detail_route.odb flow/common/fill.tcl flow/common/fillers.tcl $(LINK_SETTINGS))
 	$(call run_stage,eab_link,5_4_fill,flow/common/fill.tcl,$(LINK)/5_3_detail_route.odb)
 
 # Final database, parasitics and GDS

@@ -113,7 +113,7 @@ $(TOP_BE)/5_3_detail_route.odb: $(call hashes,eab_top_be,$(TOP_BE)/5_2_antenna.o
 	$(call run_backend,5_3_detail_route,flow/common/detail_route.tcl,$(TOP_BE)/5_2_antenna.odb)
 	@grep "^detail_route" $(TOP_BE)/logs/5_3_detail_route.log
 
-$(TOP_BE)/5_4_fill.odb: $(call hashes,eab_top_be,$(TOP_BE)/5_3_detail_route.odb flow/common/fill.tcl $(TOP_BE_SETTINGS))
+$(TOP_BE)/5_4_fill.odb: $(call hashes,eab_top_be,$(TOP_BE)/5_3_detail_route.odb flow/common/fill.tcl flow/common/fillers.tcl $(TOP_BE_SETTINGS))
 	$(call run_backend,5_4_fill,flow/common/fill.tcl,$(TOP_BE)/5_3_detail_route.odb)
 
 # Timing ECO
@@ -122,7 +122,7 @@ $(TOP_BE)/5_4_fill.odb: $(call hashes,eab_top_be,$(TOP_BE)/5_3_detail_route.odb 
 # the extracted database. Only the last pass routes in detail, since each
 # route sweeps the whole die, and the passes before it leave their nets
 # unwired and estimated. A pass with nothing to do copies its input.
-TOP_BE_ECO_SCRIPTS := flow/common/eco.tcl constraints/eab_top_shift.sdc $(TOP_BE_SETTINGS)
+TOP_BE_ECO_SCRIPTS := flow/common/eco.tcl flow/common/fillers.tcl constraints/eab_top_shift.sdc $(TOP_BE_SETTINGS)
 TOP_BE_ECOS := 5_5_eco_shift_slow:5_4_fill:shift:slow 5_5_eco_shift_fast:5_5_eco_shift_slow:shift:fast \
     5_5_eco_func_slow:5_5_eco_shift_fast:func:slow 5_5_eco:5_5_eco_func_slow:func:fast
 
