@@ -67,8 +67,12 @@ proc find_tap {name} {
 # Collect the clock pins below a net
 # The walk passes buffers and stops at any other cell. A buffer or
 # inverter without an output net is a dummy load of the tree builder and is
-# not counted.
-proc clock_sinks {root} {
+# not counted. The buffers passed go to the caller's list, when it names one.
+proc clock_sinks {root {buffers_var ""}} {
+    if {$buffers_var ne ""} {
+        upvar 1 $buffers_var buffers
+    }
+    set buffers {}
     set sinks {}
     set pending [list $root]
     while {[llength $pending]} {
@@ -82,6 +86,7 @@ proc clock_sinks {root} {
                 set next [[$inst findITerm Y] getNet]
                 if {$next eq "NULL"} continue
                 if {[string match BUF* $master]} {
+                    lappend buffers [$inst getName]
                     lappend pending $next
                     continue
                 }
@@ -111,28 +116,6 @@ proc register_sinks {root} {
         error "trunk_tables: [$root getName] reaches no clock pin"
     }
     return $sinks
-}
-
-# Count the buffers below a net
-proc buffers_to {root} {
-    set buffers {}
-    set pending [list $root]
-    while {[llength $pending]} {
-        set net [lindex $pending 0]
-        set pending [lrange $pending 1 end]
-        foreach term [$net getITerms] {
-            if {![$term isInputSignal]} continue
-            set inst [$term getInst]
-            if {[string match BUF* [[$inst getMaster] getName]]} {
-                set next [[$inst findITerm Y] getNet]
-                if {$next ne "NULL"} {
-                    lappend buffers [$inst getName]
-                    lappend pending $next
-                }
-            }
-        }
-    }
-    return $buffers
 }
 
 # Read the partition clock pins
@@ -241,7 +224,7 @@ if {$mode eq "shift"} {
     if {$port eq "NULL" || [$port getNet] eq "NULL"} {
         error "trunk_tables: no scan_clk port net"
     }
-    set sinks [clock_sinks [$port getNet]]
+    set sinks [clock_sinks [$port getNet] buffers]
     foreach pin {u_clocks.u_core_mux.u_mux/B1 u_clocks.u_cfg_mux.u_mux/B1} {
         if {[lsearch -exact $sinks $pin] < 0} {
             error "trunk_tables: scan_clk does not reach $pin through buffers"
@@ -249,7 +232,7 @@ if {$mode eq "shift"} {
     }
     set port_buffers 0
     set delay_buffers 0
-    foreach buffer [buffers_to [$port getNet]] {
+    foreach buffer $buffers {
         if {[string match scan_cfg_delay* $buffer]} {
             incr delay_buffers
         } else {
