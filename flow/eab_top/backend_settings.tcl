@@ -17,6 +17,9 @@ set far_tap_buffer BUFx12f_ASAP7_75t_L
 set delay_buffer BUFx4_ASAP7_75t_L
 set trunk_rule {M6 0.032 0.064 M7 0.064 0.064}
 
+# Longest wire of the test_mode tree after the scan clock gates move, in um
+set test_mode_wire_length 40
+
 # Clock tree
 # Clock wires are estimated on M5 (19 ohm/um), since the platform's mean
 # of 51 ohm/um would make the tree look slower than it routes.

@@ -48,36 +48,62 @@ proc leaf_nets {root} {
     return $leaves
 }
 
-# Hang each SRAM on the nearest leaf of its region
+# Hang each SRAM on a leaf of its own in its region
 # The banks of a plane are in its deskew region, and the schedule SRAM has
-# its clock pin in the north strip.
+# its clock pin in the north strip. An SRAM's clock pin loads a leaf
+# several times as much as a register: in release 1.1 two banks shared a
+# BUFx8 leaf in planes 0 and 3, and their registers had 92.1 and 62.4 ps
+# of clock slew at TT, against the 60 ps limit. The SRAM and leaf pairs are
+# therefore taken nearest first, each leaf takes one SRAM, and each SRAM's
+# leaf driver becomes the largest clock buffer here, where the placement is
+# still legalized around it.
+set pairs {}
+set srams {}
 foreach inst [$block getInsts] {
     if {![string match fakeram7_* [[$inst getMaster] getName]]} continue
     set name [$inst getName]
+    lappend srams $name
     if {![regexp {^u_deskew(\d)\.} $name -> plane]} {
         set root [dict get $regions north]
     } else {
         set root [dict get $regions deskew$plane]
     }
     set pin [[$inst findITerm clk] getBBox]
-    set best ""
-    set best_distance 1e18
     foreach leaf [leaf_nets $root] {
         set box [[driver_inst $leaf] getBBox]
-        set distance [expr {abs([$box xMin] + [$box xMax] - [$pin xMin] - [$pin xMax]) / 2.0
-            + abs([$box yMin] + [$box yMax] - [$pin yMin] - [$pin yMax]) / 2.0}]
-        if {$distance < $best_distance} {
-            set best $leaf
-            set best_distance $distance
-        }
+        set distance [expr {abs([$box xMin] + [$box xMax] - [$pin xMin] - [$pin xMax]) / 2
+            + abs([$box yMin] + [$box yMax] - [$pin yMin] - [$pin yMax]) / 2}]
+        lappend pairs [list $distance $name [$leaf getName]]
     }
-    if {$best eq ""} {
-        error "clock_balance: no leaf net below [$root getName] for $name"
-    }
-    [$inst findITerm clk] connect $best
-    puts [format "clock_balance: %s/clk on %s, %.1f um from its driver" $name [$best getName] \
-        [expr {$best_distance / double([$block getDbUnitsPerMicron])}]]
 }
+set hung [dict create]
+set taken [dict create]
+foreach pair [lsort -integer -index 0 [lsort -index 2 [lsort -index 1 $pairs]]] {
+    lassign $pair distance name leaf_name
+    if {[dict exists $hung $name] || [dict exists $taken $leaf_name]} continue
+    dict set hung $name $leaf_name
+    dict set taken $leaf_name $name
+    set leaf [$block findNet $leaf_name]
+    [[$block findInst $name] findITerm clk] connect $leaf
+    puts [format "clock_balance: %s/clk on %s, %.1f um from its driver" $name $leaf_name \
+        [expr {$distance / double([$block getDbUnitsPerMicron])}]]
+}
+foreach name $srams {
+    if {![dict exists $hung $name]} {
+        error "clock_balance: no free leaf for $name"
+    }
+}
+set largest [[ord::get_db] findMaster [lindex $clock_buffers end]]
+set sized 0
+dict for {leaf_name name} $taken {
+    set driver [driver_inst [$block findNet $leaf_name]]
+    set master [[$driver getMaster] getName]
+    if {$master in $clock_buffers && $master ne [$largest getName]} {
+        $driver swapMaster $largest
+        incr sized
+    }
+}
+puts "clock_balance: [dict size $hung] SRAMs on leaves of their own, $sized leaf drivers sized up to [$largest getName]"
 
 # Time the built trees
 # Clocks are propagated before the parasitics are estimated, since clock

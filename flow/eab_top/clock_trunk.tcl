@@ -270,6 +270,53 @@ foreach plane {0 1 2 3} {
     $gate setPlacementStatus PLACED
 }
 
+# Buffer test_mode again to the moved gates
+# The placement repair buffered test_mode for the gates' placed positions,
+# and every later repair sees the port held by case analysis. In release
+# 1.1 partition 3's gate hung on a 250 um net from the south edge that
+# routed 130 um of it on M2 and M3: 0.389 ns of slew at SS on the extracted
+# parasitics, against 0.32 ns, where the placement estimate read 0.158 ns.
+# Each net of the port's buffer tree is therefore repaired here to a wire
+# length limit, with the case analysis on the port lifted.
+proc port_tree_nets {port} {
+    set nets {}
+    set pending [list [[$::block findBTerm $port] getNet]]
+    while {[llength $pending]} {
+        set net [lindex $pending 0]
+        set pending [lrange $pending 1 end]
+        lappend nets $net
+        foreach term [$net getITerms] {
+            if {![$term isInputSignal]} continue
+            set inst [$term getInst]
+            if {[string match BUF* [[$inst getMaster] getName]]} {
+                set next [[$inst findITerm Y] getNet]
+                if {$next ne "NULL"} {
+                    lappend pending $next
+                }
+            }
+        }
+    }
+    return $nets
+}
+
+unset_case_analysis [get_ports test_mode]
+estimate_parasitics -placement
+set before [llength [$block getInsts]]
+foreach net [port_tree_nets test_mode] {
+    rsz::repair_net_cmd [lindex [get_nets [$net getName]] 0] [sta::distance_ui_sta $test_mode_wire_length] 0 0
+}
+estimate_parasitics -placement
+set worst 0.0
+foreach net [port_tree_nets test_mode] {
+    foreach term [$net getITerms] {
+        if {[$term isInputSignal]} {
+            set worst [expr {max($worst, [get_property [get_pins [[$term getInst] getName]/[[$term getMTerm] getName]] slew_max])}]
+        }
+    }
+}
+puts [format "clock_trunk: test_mode tree split to %.0f um wires with %d buffers, worst slew %.1f ps on estimates" \
+    $test_mode_wire_length [expr {[llength [$block getInsts]] - $before}] $worst]
+
 # Route the trunk and branches at double width and spacing
 set widths {}
 set spacings {}
