@@ -683,6 +683,11 @@ missing or empty, or if a level's folder holds a file that is not listed.
 file, and the abstract step a top with an M7 strap down the middle of its
 first band. Each must fail with its message.
 
+``make handoff-lib-check`` times every AXI port through the top's SS and FF
+Liberty in a parent netlist and on the routed top, and fails where the view
+is optimistic beyond the limits of the integration notes (section Hand-off
+views).
+
 Note the following limits of the present views:
 
 * The top's Liberty holds the functional arcs only. Its AXI arcs are

@@ -371,12 +371,53 @@ example:
 OpenSTA reads each AXI arc with warning STA-1212 (timing group from
 output port) and keeps it.
 
-The AXI arcs count from the edge at the pin with the 4 fF load of the
-block's SDC. Another load moves that edge by about 2.8 ps per fF at SS,
-and the AXI arcs do not follow it. The clk_cfg_out arc itself leaves out
-the block's wire to the pin, so at 4 fF it is 9 ps short of the routed
-block at SS. Compared with the same paths timed on the routed top at SS
-without derates, the AXI input setup arcs of release 1.0's view read 8 to
-10 ps less and the hold arcs 12 to 13 ps less, and the output arcs up to
-1.5 ps less. Keep that margin, or time the AXI interface with the
-handed-off SDC or flat.
+The hand-off step takes each AXI arc from the timing of the routed block
+as your parent sees it, counted from the clk_cfg_out edge at the pin. The
+arcs assume a BUFx4 (R) on every AXI input, the SDC's 4 fF on clk_cfg_out
+and on the AXI outputs, an ideal edge at clk_core, and no derate or
+uncertainty. s_axi_aresetn carries the setup of its synchronizer and no
+hold arc. Another load on clk_cfg_out moves the edge at the pin by about
+2.7 ps per fF at SS and 1.2 ps per fF at FF, and the AXI arcs do not
+follow it.
+
+An output has one clock-to-output table, which carries the late path, so
+your parent takes the late path where it times hold as well. The view's
+hold slack on the AXI outputs is therefore optimistic by the spread between
+the block's early and late paths. Keep the margin in the table below on
+the hold of the registers that take the AXI outputs, or time the AXI
+interface with the handed-off SDC or flat.
+
+``make handoff-lib-check`` compares the views with the routed block. It
+places eab_top from its SS and FF Liberty in a parent netlist, defines the
+clocks as above and applies the drivers, loads and AXI budgets of the
+hand-off SDC. It times the same ports on the handed-off netlist with its
+SPEF and the partition views of the corner, under the same constraints,
+and compares the slacks port by port for each data edge. The check fails
+if the view is more than 3 ps optimistic (17 ps on the output hold) or
+more than 20 ps pessimistic, if the clk_cfg_out arc is more than 3 ps off
+the routed block's late edge, if a port that the routed block times has no
+arc in the view or the reverse, or if a file cannot be read. It writes its
+table to ``build/handoff/lib_check/report.txt``.
+
+The table gives the view's slack less the routed block's over every AXI
+port, in ps, so a positive figure is optimistic. It covers release 1.1's
+views as handed off and the views that the present hand-off step writes
+from release 1.1's final databases. Both pass the check.
+
+==============  ===============  ===============  ==============  ==============
+Slack           SS, handed off   SS, present      FF, handed off  FF, present
+==============  ===============  ===============  ==============  ==============
+input setup     -14.4 to -11.6   +0.1 to +0.7     -6.6 to -5.5    0.0 to +0.8
+input hold      -5.0 to -2.2     -0.4 to +0.2     -1.9 to -0.8    -0.6 to +0.1
+output setup    +1.7 to +2.0     0.0              +0.8 to +1.1    0.0
+output hold     +8.9 to +13.4    +10.9 to +15.2   +4.4 to +6.6    +5.5 to +7.4
+==============  ===============  ===============  ==============  ==============
+
+Release 1.1's views as handed off shift the model writer's arcs to the pin
+instead. The model writer launches each input at an ideal edge, so those
+arcs miss the credit for the clock path that the AXI master shares with
+the block's AXI registers, and their input setup is pessimistic. In both
+sets, the clk_cfg_out arc reads 468.9 ps at SS and 247.7 ps at FF with 4
+fF, 0.4 ps under the routed block's late edge at the pin. The routed
+block's early edge comes 20.7 ps (SS) and 9.5 ps (FF) before its late one,
+which the arc's one table cannot carry.

@@ -99,7 +99,7 @@ HANDOFF_FILES := $(call handoff_files,eab_link) $(call handoff_files,eab_top)
 # Manifest
 # It is written on every run, since it carries the commit and the state of
 # the tree.
-.PHONY: handoff handoff-test
+.PHONY: handoff handoff-test handoff-lib-check
 
 handoff: $(HANDOFF)/MANIFEST.txt
 
@@ -109,9 +109,27 @@ $(HANDOFF)/MANIFEST.txt: $(HANDOFF_FILES) FORCE
 	    --source eab_link=$(handoff_final_eab_link) --source eab_top=$(handoff_final_eab_top) \
 	    $(patsubst $(HANDOFF)/%,%,$(HANDOFF_FILES))
 
+# AXI arcs of the top's Liberty
+# The SS and FF views are timed in a parent and against the routed top with
+# its SPEF, and the table goes to lib_check/report.txt.
+HANDOFF_LIB_CHECK := $(HANDOFF)/lib_check
+handoff_lib_check = $(PYTHON_EXE) -u -B flow/common/check_handoff_lib.py \
+    --partition-views $(HANDOFF)/eab_link/eab_link_slow.lib $(HANDOFF)/eab_link/eab_link_fast.lib \
+    --kit-libs "$(SLOW_LIBS)" "$(FAST_LIBS)" --macro-libs $(HANDOFF_SRAM_LIBS) \
+    --netlist $(HANDOFF)/eab_top/eab_top.v --spef $(HANDOFF)/eab_top/eab_top.spef \
+    --sdc $(HANDOFF)/eab_top/eab_top_func.sdc
+
+handoff-lib-check: $(HANDOFF)/eab_top/eab_top_slow.lib $(HANDOFF)/eab_top/eab_top_fast.lib \
+    $(HANDOFF)/eab_top/eab_top.v $(HANDOFF)/eab_top/eab_top.spef $(HANDOFF)/eab_top/eab_top_func.sdc \
+    $(HANDOFF)/eab_link/eab_link_slow.lib $(HANDOFF)/eab_link/eab_link_fast.lib
+	$(handoff_lib_check) --views $(HANDOFF)/eab_top/eab_top_slow.lib $(HANDOFF)/eab_top/eab_top_fast.lib \
+	    --out $(HANDOFF_LIB_CHECK)
+
 # Check the checks
 # A hand-off with an empty file and a missing one must fail, and so must
-# an abstract of a top with a strap in a reserved band.
+# an abstract of a top with a strap in a reserved band, and the Liberty
+# check on top views with the AXI checks 40 ps short or with the arcs of
+# s_axi_wvalid removed.
 HANDOFF_TEST := $(HANDOFF)/test
 
 handoff-test:
@@ -139,3 +157,24 @@ handoff-test:
 	    || { tail -5 $(HANDOFF_TEST)/abstract.log; echo "[handoff] FAIL: not the expected message"; exit 1; }
 	@echo "[handoff] PASS: the abstract refuses metal in a reserved band"
 	@rm -f $(HANDOFF_TEST)/band.odb
+	@mkdir -p $(HANDOFF_TEST)/shifted $(HANDOFF_TEST)/removed
+	@for corner in slow fast; do \
+	    awk '/related_pin/ {related = $$3} /_constraint\(scalar\)/ {check = 1} /^ *}/ {check = 0} \
+	        check && related ~ /clk_cfg_out/ && /values\(/ {match($$0, /"[^"]*"/); \
+	        value = substr($$0, RSTART + 1, RLENGTH - 2); sub(/"[^"]*"/, "\"" value - 40 "\"")} {print}' \
+	        $(HANDOFF)/eab_top/eab_top_$$corner.lib > $(HANDOFF_TEST)/shifted/eab_top_$$corner.lib; \
+	    sed '/^    pin("s_axi_wvalid") {/,/^    }/{/^      timing() {/,/^      }/d}' \
+	        $(HANDOFF)/eab_top/eab_top_$$corner.lib > $(HANDOFF_TEST)/removed/eab_top_$$corner.lib; \
+	done
+	@if $(handoff_lib_check) --views $(HANDOFF_TEST)/shifted/eab_top_slow.lib $(HANDOFF_TEST)/shifted/eab_top_fast.lib \
+	    --out $(HANDOFF_TEST)/shifted > $(HANDOFF_TEST)/shifted.log 2>&1; then \
+	    echo "[handoff] FAIL: the Liberty check passed AXI checks 40 ps short"; exit 1; fi
+	@grep -q "s_axi_wvalid rise input setup is [0-9.]* ps optimistic" $(HANDOFF_TEST)/shifted/report.txt \
+	    || { tail -5 $(HANDOFF_TEST)/shifted.log; echo "[handoff] FAIL: not the expected message"; exit 1; }
+	@echo "[handoff] PASS: the Liberty check refuses AXI checks 40 ps short"
+	@if $(handoff_lib_check) --views $(HANDOFF_TEST)/removed/eab_top_slow.lib $(HANDOFF_TEST)/removed/eab_top_fast.lib \
+	    --out $(HANDOFF_TEST)/removed > $(HANDOFF_TEST)/removed.log 2>&1; then \
+	    echo "[handoff] FAIL: the Liberty check passed a view without the arcs of s_axi_wvalid"; exit 1; fi
+	@grep -q "s_axi_wvalid rise input hold has no arc in the view" $(HANDOFF_TEST)/removed/report.txt \
+	    || { tail -5 $(HANDOFF_TEST)/removed.log; echo "[handoff] FAIL: not the expected message"; exit 1; }
+	@echo "[handoff] PASS: the Liberty check refuses a view without the arcs of s_axi_wvalid"
