@@ -120,19 +120,22 @@ $(TOP_BE)/5_4_fill.odb: $(call hashes,eab_top_be,$(TOP_BE)/5_3_detail_route.odb 
 # The clk_core leaf trim with functional setup and hold at the slow corner
 # first, then hold in shift at both corners, then functional setup and hold
 # at the slow corner and hold at the fast one, each pass in a session of
-# one corner on the extracted database. Only the last pass routes in
-# detail, since each route sweeps the whole die, and the passes before it
-# leave their nets unwired and estimated. A pass with nothing to do copies
-# its input.
+# one corner on the extracted database. Only the last two passes route in
+# detail, since each route sweeps the whole die, and the passes before them
+# leave their nets unwired and estimated. The first route takes up every
+# net that they left, and it lost 14.8 ps of hold at FF on such nets in one
+# run, so a second functional pass at the fast corner repairs hold again on
+# the extracted routes and routes only what it changes. A pass with nothing
+# to do copies its input.
 TOP_BE_ECO_SCRIPTS := flow/common/eco.tcl flow/common/fillers.tcl constraints/eab_top_shift.sdc $(TOP_BE_SETTINGS)
 TOP_BE_ECOS := 5_5_eco_trim:5_4_fill:func:slow 5_5_eco_shift_slow:5_5_eco_trim:shift:slow \
     5_5_eco_shift_fast:5_5_eco_shift_slow:shift:fast 5_5_eco_func_slow:5_5_eco_shift_fast:func:slow \
-    5_5_eco:5_5_eco_func_slow:func:fast
+    5_5_eco_route:5_5_eco_func_slow:func:fast 5_5_eco:5_5_eco_route:func:fast
 
 define top_eco
 $(TOP_BE)/$(1).odb: export ECO_MODE = $(3)
 $(TOP_BE)/$(1).odb: export ECO_CORNER = $(4)
-$(TOP_BE)/$(1).odb: export ECO_ROUTE = $(if $(filter 5_5_eco,$(1)),1,0)
+$(TOP_BE)/$(1).odb: export ECO_ROUTE = $(if $(filter 5_5_eco_route 5_5_eco,$(1)),1,0)
 $(TOP_BE)/$(1).odb: export ECO_TRIM = $(if $(filter 5_5_eco_trim,$(1)),clk_core)
 $(TOP_BE)/$(1).odb: $(call hashes,eab_top_be,$(TOP_BE)/$(2).odb $(TOP_BE_ECO_SCRIPTS))
 	$$(call run_backend,$(1),flow/common/eco.tcl,$(TOP_BE)/$(2).odb)

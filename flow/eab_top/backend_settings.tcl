@@ -17,8 +17,11 @@ set far_tap_buffer BUFx12f_ASAP7_75t_L
 set delay_buffer BUFx4_ASAP7_75t_L
 set trunk_rule {M6 0.032 0.064 M7 0.064 0.064}
 
-# Longest wire of the test_mode tree after the scan clock gates move, in um
+# Test port trees
+# The longest test_mode wire once the scan clock gates move, in um, and the
+# most register loads on a scan_en net.
 set test_mode_wire_length 40
+set scan_enable_fanout 32
 
 # Clock tree
 # Clock wires are estimated on M5 (19 ohm/um), since the platform's mean

@@ -270,14 +270,19 @@ foreach plane {0 1 2 3} {
     $gate setPlacementStatus PLACED
 }
 
-# Buffer test_mode again to the moved gates
-# The placement repair buffered test_mode for the gates' placed positions,
-# and every later repair sees the port held by case analysis. In release
-# 1.1 partition 3's gate hung on a 250 um net from the south edge that
-# routed 130 um of it on M2 and M3: 0.389 ns of slew at SS on the extracted
-# parasitics, against 0.32 ns, where the placement estimate read 0.158 ns.
-# Each net of the port's buffer tree is therefore repaired here to a wire
-# length limit, with the case analysis on the port lifted.
+# Repair the test ports' buffer trees
+# The placement repair buffers test_mode and scan_en on placement estimates,
+# and every later repair sees both ports held by case analysis. Two kinds
+# of net then routed past the slew limit of 0.32 ns at SS:
+# * test_mode to the scan clock gates, which move here after that repair.
+#   Partition 3's gate hung on a 250 um net from the south edge that routed
+#   130 um on M2 and M3 (0.389 ns, 0.158 ns on the placement estimate).
+# * scan_en nets of 40 to 72 register loads, routed on M2 and M3 from pin
+#   to pin. Most read 0.10 to 0.24 ns, and one of 70 loads in the north
+#   strip 0.341 ns (0.096 ns on the estimate).
+# Each test_mode net is therefore split to a wire length limit once the
+# gates have moved, and each scan_en net to a fanout limit, with the case
+# analysis on both ports lifted.
 proc port_tree_nets {port} {
     set nets {}
     set pending [list [[$::block findBTerm $port] getNet]]
@@ -299,23 +304,52 @@ proc port_tree_nets {port} {
     return $nets
 }
 
-unset_case_analysis [get_ports test_mode]
+proc load_count {net} {
+    set count 0
+    foreach term [$net getITerms] {
+        if {[$term isInputSignal]} {
+            incr count
+        }
+    }
+    return $count
+}
+
+proc worst_tree_slew {port} {
+    set worst 0.0
+    foreach net [port_tree_nets $port] {
+        foreach term [$net getITerms] {
+            if {[$term isInputSignal]} {
+                set pin [get_pins [[$term getInst] getName]/[[$term getMTerm] getName]]
+                set worst [expr {max($worst, [get_property $pin slew_max])}]
+            }
+        }
+    }
+    return $worst
+}
+
+unset_case_analysis [get_ports {test_mode scan_en}]
 estimate_parasitics -placement
 set before [llength [$block getInsts]]
 foreach net [port_tree_nets test_mode] {
     rsz::repair_net_cmd [lindex [get_nets [$net getName]] 0] [sta::distance_ui_sta $test_mode_wire_length] 0 0
 }
-estimate_parasitics -placement
-set worst 0.0
-foreach net [port_tree_nets test_mode] {
-    foreach term [$net getITerms] {
-        if {[$term isInputSignal]} {
-            set worst [expr {max($worst, [get_property [get_pins [[$term getInst] getName]/[[$term getMTerm] getName]] slew_max])}]
-        }
+set test_mode_buffers [expr {[llength [$block getInsts]] - $before}]
+
+set_max_fanout $scan_enable_fanout [current_design]
+set before [llength [$block getInsts]]
+set split 0
+foreach net [port_tree_nets scan_en] {
+    if {[load_count $net] > $scan_enable_fanout} {
+        rsz::repair_net_cmd [lindex [get_nets [$net getName]] 0] 0 0 0
+        incr split
     }
 }
-puts [format "clock_trunk: test_mode tree split to %.0f um wires with %d buffers, worst slew %.1f ps on estimates" \
-    $test_mode_wire_length [expr {[llength [$block getInsts]] - $before}] $worst]
+set scan_enable_buffers [expr {[llength [$block getInsts]] - $before}]
+estimate_parasitics -placement
+puts [format "clock_trunk: test_mode split to %.0f um wires with %d buffers, worst slew %.1f ps on estimates" \
+    $test_mode_wire_length $test_mode_buffers [worst_tree_slew test_mode]]
+puts [format "clock_trunk: %d scan_en nets split to %d loads with %d buffers, worst slew %.1f ps on estimates" \
+    $split $scan_enable_fanout $scan_enable_buffers [worst_tree_slew scan_en]]
 
 # Route the trunk and branches at double width and spacing
 set widths {}
