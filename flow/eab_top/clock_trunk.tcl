@@ -281,8 +281,10 @@ foreach plane {0 1 2 3} {
 #   to pin. Most read 0.10 to 0.24 ns, and one of 70 loads in the north
 #   strip 0.341 ns (0.096 ns on the estimate).
 # Each test_mode net is therefore split to a wire length limit once the
-# gates have moved, and each scan_en net to a fanout limit, with the case
-# analysis on both ports lifted.
+# gates have moved, and each scan_en net into groups of neighbouring loads.
+# The resizer's own fanout split hung 32 loads on a BUFx2 across 35 um
+# (0.27 ns on the estimate), so each group gets a copy of the net's driver
+# at its centre.
 proc port_tree_nets {port} {
     set nets {}
     set pending [list [[$::block findBTerm $port] getNet]]
@@ -304,16 +306,6 @@ proc port_tree_nets {port} {
     return $nets
 }
 
-proc load_count {net} {
-    set count 0
-    foreach term [$net getITerms] {
-        if {[$term isInputSignal]} {
-            incr count
-        }
-    }
-    return $count
-}
-
 proc worst_tree_slew {port} {
     set worst 0.0
     foreach net [port_tree_nets $port] {
@@ -327,6 +319,45 @@ proc worst_tree_slew {port} {
     return $worst
 }
 
+# Split a net's loads along its longer side into groups of at most limit
+proc split_loads {net limit} {
+    set loads {}
+    foreach term [$net getITerms] {
+        if {[$term isOutputSignal]} {
+            set driver [$term getInst]
+        } elseif {[$term isInputSignal]} {
+            set box [[$term getInst] getBBox]
+            lappend loads [list [[$term getInst] getName]/[[$term getMTerm] getName] \
+                [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+        }
+    }
+    set count [llength $loads]
+    if {$count <= $limit} {
+        return 0
+    }
+    set xs [lmap load $loads {lindex $load 1}]
+    set ys [lmap load $loads {lindex $load 2}]
+    set wide [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]
+        >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    set loads [lsort -integer -index [expr {$wide ? 1 : 2}] $loads]
+    set groups [expr {($count + $limit - 1) / $limit}]
+    set size [expr {($count + $groups - 1) / $groups}]
+    for {set first 0} {$first < $count} {incr first $size} {
+        set pins {}
+        set x 0.0
+        set y 0.0
+        foreach load [lrange $loads $first [expr {$first + $size - 1}]] {
+            lappend pins [get_pins [lindex $load 0]]
+            set x [expr {$x + [lindex $load 1]}]
+            set y [expr {$y + [lindex $load 2]}]
+        }
+        insert_buffer -buffer_cell [[$driver getMaster] getName] -load_pins $pins \
+            -location [list [expr {$x / [llength $pins] / $::dbu}] [expr {$y / [llength $pins] / $::dbu}]] \
+            -buffer_name scan_enable_split -net_name scan_enable_split_net
+    }
+    return $groups
+}
+
 unset_case_analysis [get_ports {test_mode scan_en}]
 estimate_parasitics -placement
 set before [llength [$block getInsts]]
@@ -335,16 +366,15 @@ foreach net [port_tree_nets test_mode] {
 }
 set test_mode_buffers [expr {[llength [$block getInsts]] - $before}]
 
-set_max_fanout $scan_enable_fanout [current_design]
-set before [llength [$block getInsts]]
 set split 0
+set scan_enable_buffers 0
 foreach net [port_tree_nets scan_en] {
-    if {[load_count $net] > $scan_enable_fanout} {
-        rsz::repair_net_cmd [lindex [get_nets [$net getName]] 0] 0 0 0
+    set groups [split_loads $net $scan_enable_fanout]
+    if {$groups} {
         incr split
+        incr scan_enable_buffers $groups
     }
 }
-set scan_enable_buffers [expr {[llength [$block getInsts]] - $before}]
 estimate_parasitics -placement
 puts [format "clock_trunk: test_mode split to %.0f um wires with %d buffers, worst slew %.1f ps on estimates" \
     $test_mode_wire_length $test_mode_buffers [worst_tree_slew test_mode]]
