@@ -70,7 +70,7 @@ First review
      - Each enable register sits beside its gate and is clocked from a tap
        balanced to its region's leaves.
      - the project's skew and gate-enable scripts at every corner; on the final
-       layout, release 1.1's make signoff (gate enables +379.7 ps at SS)
+       layout, release 1.2's make signoff (gate enables +382.3 ps at SS)
    * - R6
      - The top's cell area was underestimated, and the die gave 36% at the top
        instead of 52%.
@@ -117,7 +117,7 @@ First review
        with its read data registered once on the way to the merge. The
        rotated placement in the north strip of the first fix was dropped,
        because the router could not reach rd_out[0].
-     - the floorplan check in CI; on the final layout, release 1.1's make
+     - the floorplan check in CI; on the final layout, release 1.2's make
        signoff (routed with no marker)
    * - R12
      - The merge's vertical buses needed more M7 tracks than remain beside the
@@ -125,7 +125,7 @@ First review
      - medium
      - They use M5 and M3 over the macros, whose obstructions stop at M4.
      - the global-route congestion report; the M7 reservation check; on the
-       final layout, release 1.1's make signoff (74.1% of M7 tracks free)
+       final layout, release 1.2's make signoff (75.2% of M7 tracks free)
 
 Second review
 -------------
@@ -189,11 +189,12 @@ Findings on the layout
 ----------------------
 
 The first routed top and its flat timing gave the cases L1 to L7, which
-changed the design or its flow. Each is covered by release 1.1's
-``make signoff`` (commit 4443489), named in the README, where flat timing
-passes in both modes. The clock-pin slew that L7 broke now meets on the
-west tap, and misses on one leaf of deskew0's banks that carries two SRAM
-clock pins instead (run record Clock skew and clock slew at the top).
+changed the design or its flow. Each is covered by release 1.2's
+``make signoff`` (commit cf14b66), named in the README, where both levels
+are signed off and flat timing passes in both modes. The clock-pin slew
+that L7 broke meets on the west tap, and, since each SRAM clock pin has a
+leaf of its own, on every leaf (run record Clock-pin slew and test port
+slew at the top).
 
 .. list-table::
    :header-rows: 1

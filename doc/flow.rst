@@ -100,9 +100,11 @@ has these stages after placement:
 Database               Script                               Work
 =====================  ===================================  =============================================
 4_1_clock_trunk        ``clock_trunk.tcl``                  trunk, cluster taps, partition branches, scan
-                                                            clock gates beside the partition pins
+                                                            clock gates beside the partition pins, test_mode
+                                                            and scan_en trees split
 4_2_clock_tree         ``clock_tree.tcl``                   leaf trees below every gate and tap
-4_3_clock_balance      ``clock_balance.tcl``                SRAM clocks on leaves, delay buffers by region
+4_3_clock_balance      ``clock_balance.tcl``                each SRAM clock on a leaf of its own, delay
+                                                            buffers by region
 4_4_scan_clock         ``scan_clock.tcl``                   scan_clk delayed at the configuration mux by
                                                             the divider's lag
 4_5_repair_timing      ``repair_timing.tcl``                func, slow corner, setup and hold
@@ -113,8 +115,9 @@ Database               Script                               Work
 5_1 to 5_4             common scripts                       global route, antenna, detailed route, fill
 5_5_eco_trim,          ``flow/common/eco.tcl``              timing ECO on the extracted routed database,
 5_5_eco_shift_slow,                                         one corner and mode a pass, routed by the last
-5_5_eco_shift_fast,                                         (``make top-eco``). The first pass also trims
-5_5_eco_func_slow,                                          the early clk_core leaves.
+5_5_eco_shift_fast,                                         two (``make top-eco``). The first pass also
+5_5_eco_func_slow,                                          trims the early clk_core leaves.
+5_5_eco_route,
 5_5_eco
 6_final                ``flow/common/final.tcl``            DEF, netlist and SPEF of the ECO's database
 =====================  ===================================  =============================================
@@ -131,8 +134,11 @@ without the offending wire after DRT-1231 or DRT-0206) and fills again.
 Every pass repairs slew, because case analysis hides different nets in
 each mode: the scan outputs are held at 0 in functional mode. Every pass
 also drives each macro clock pin from the largest buffer of the clock
-list, since two SRAM clock pins on a BUFx8 leaf broke the clock slew
-limit. The first pass (``ECO_TRIM=clk_core``) delays every clk_core leaf
+list, which the balance stage has normally done already. The first route
+takes up every net that the earlier passes left unwired, and in one run it
+lost 14.8 ps of hold at FF on them, so a second functional pass at the
+fast corner (``5_5_eco_route`` before ``5_5_eco``) repairs hold on the
+extracted routes and routes only its own changes. The first pass (``ECO_TRIM=clk_core``) delays every clk_core leaf
 whose registers come 12 to 60 ps before the mean late arrival of the
 clock's registers on the extracted parasitics, with one BUFx4 ahead of its
 driver for each 16 ps and three at most, because the tree was balanced on
@@ -143,6 +149,16 @@ share the procedures ``find_inst``, ``pin_net``, ``tap_net`` and
 ``clock_regions``, which stand in ``flow/eab_top/clock_procs.tcl``. The
 top's repair on global routes keeps a slew margin of 30%, as the
 partition's does.
+
+The test ports are repaired on placement estimates only, since every later
+repair sees them held, and on their long nets the routed slew came to up
+to 3.5 times the estimate. The clock trunk stage therefore splits each test_mode net
+to 40 um wires once the scan clock gates have moved, and cuts each scan_en
+net of more than 32 loads along its longer side into even groups, each
+driven by a copy of the net's driver at its centre. The balance stage
+hangs each SRAM clock pin on a leaf of its own, pairing SRAMs and leaves
+nearest first, and sizes that leaf's driver to BUFx12 there, before the
+stage legalizes.
 
 Synthesis
 ~~~~~~~~~

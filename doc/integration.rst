@@ -12,13 +12,11 @@ views only to look inside eab_top, for example for flat timing, LVS or a
 merged GDS. The block is timed for 1.125 GHz at SS (0.63 V, 100 C), with
 hold also met at FF.
 
-Measured figures come from release 1.1's ``make signoff`` (commit
-4443489, see the README). Every other figure is a design value from the
-constraints, the sign-off limits or the floorplan, and the ports, formats
-and registers are those of the Kalamazoo-EAB interface document. Note that
-release 1.1 is not signed off: clock-pin slew on one leaf of deskew0's
-banks and data slew on the test_mode wire to one scan clock gate stay
-open.
+Measured figures come from release 1.2's ``make signoff`` (commit
+cf14b66, see the README), at which both levels are signed off. Every other
+figure is a design value from the constraints, the sign-off limits or the
+floorplan, and the ports, formats and registers are those of the
+Kalamazoo-EAB interface document.
 
 Outline and pins
 ----------------
@@ -86,11 +84,11 @@ block's registers, so you need that arrival to align your own clock.
 ==============================================  ========  ========================
 Figure                                          Limit     Routed
 ==============================================  ========  ========================
-clk_core insertion, latest register, SS         595 ps    526.8 ps
-clk_core mean register arrival, SS / TT / FF              495.3 / 370.5 / 298.3 ps
-clk_core spread over the four partition pins    25 ps     17.4 ps (SS)
-clk_cfg insertion, latest register, SS          714 ps    542.0 ps
-clk_cfg_out delay from the clk_core pin, SS/FF            not measured in release 1.1
+clk_core insertion, latest register, SS         595 ps    504.2 ps
+clk_core mean register arrival, SS / TT / FF              448.0 / 334.2 / 268.6 ps
+clk_core spread over the four partition pins    25 ps     17.9 ps (SS)
+clk_cfg insertion, latest register, SS          714 ps    509.6 ps
+clk_cfg_out delay from the clk_core pin, SS/FF            438.1 / 231.5 ps (4 fF)
 rx_clkN insertion, SS                           350 ps    228.9 ps
 ==============================================  ========  ========================
 
@@ -265,7 +263,7 @@ Scan
 The block has 16 mux-scan chains on scan_in[15:0] and scan_out[15:0]. Each
 chain stays in one clock domain and needs no lockup latch. Every scan flop
 has only an inverted output, so a chain inverts at every flop. The scan
-check of release 1.1 gave these lengths, and every chain passed its flush.
+check of release 1.2 gave these lengths, and every chain passed its flush.
 
 ==============  ==========================================  ======================
 Chains          Flops                                       Length
@@ -402,7 +400,10 @@ table to ``build/handoff/lib_check/report.txt``.
 The table gives the view's slack less the routed block's over every AXI
 port, in ps, so a positive figure is optimistic. It covers release 1.1's
 views as handed off and the views that the present hand-off step writes
-from release 1.1's final databases. Both pass the check.
+from release 1.1's final databases. Both pass the check. Release 1.2's
+views, written by the present step, read within -0.2 and +0.4 ps of its
+routed top on every check but output hold, which is up to 14.6 ps
+optimistic at SS and 7.1 ps at FF.
 
 ==============  ===============  ===============  ==============  ==============
 Slack           SS, handed off   SS, present      FF, handed off  FF, present

@@ -264,7 +264,7 @@ checks_late_clock_leaf.sdc     flat_timing   the leaf buffer of one clk_core reg
 Results on the present databases
 --------------------------------
 
-The figures below are from release 1.1's ``make signoff`` (commit 4443489,
+The figures below are from release 1.2's ``make signoff`` (commit cf14b66,
 see the README), on the final databases of both levels.
 
 ==============================  ==========  ====================================================
@@ -281,24 +281,24 @@ reset check, netlist            eab_top     pass, 412 samples, none unknown
 targets                         eab_link    pass, every target met
 targets                         eab_top     pass, every target met
 flat timing, partition alone    eab_link    pass, +69.9 ps setup, +11.2 ps hold, 22.3 ps skew
-flat timing                     eab_top     pass, +19.6 ps setup, +2.8 ps hold, 97.1 ps skew
+flat timing                     eab_top     pass, +18.5 ps setup, +7.8 ps hold, 87.4 ps skew
 ==============================  ==========  ====================================================
 
 =====================================  ==================  ========================  ==========
 Target                                 eab_link 6_final    eab_top 6_final           Limit
 =====================================  ==================  ========================  ==========
-clk_core insertion                     209.6 ps            526.8 ps                  595 ps
+clk_core insertion                     209.6 ps            504.2 ps                  595 ps
 clk_core skew (late arrivals alone)    40.3 ps (14.9)                                80 ps
-clk_core spread over partition pins                        17.4 ps                   25 ps
+clk_core spread over partition pins                        17.9 ps                   25 ps
 rx_clk insertion                       226.1 ps            228.9 ps                  350 ps
 rx_clk skew (late arrivals alone)      41.9 ps (12.8)      42.2 ps                   80 ps
-clk_cfg insertion                                          542.0 ps                  714 ps
+clk_cfg insertion                                          509.6 ps                  714 ps
 clk_core flops behind a gate                               89.6% (8,758 of 9,780)    85%
-worst gate enable setup slack                              379.7 ps (slow)           0 ps
-SLVT share                             4.5%                4.7% (4.6% block)         25%
-utilization at the floorplan           58.0% (66.0% now)   52.0% (56.1% now)         58%, 52%
+worst gate enable setup slack                              382.3 ps (slow)           0 ps
+SLVT share                             4.5%                4.8% (4.6% block)         25%
+utilization at the floorplan           58.0% (66.0% now)   52.0% (56.4% now)         58%, 52%
 widest channel, cells in channels                          11.8 um, none             12 um
-free M7 tracks                                             74.1%                     33.3%
+free M7 tracks                                             75.2%                     33.3%
 static IR drop                         0.22%               1.03%                     0.5%, 2.5%
 =====================================  ==================  ========================  ==========
 
@@ -308,27 +308,26 @@ SPEF) gives:
 ==========  ======  ==========  ==========
 Mode        Corner  Setup (ps)  Hold (ps)
 ==========  ======  ==========  ==========
-func        slow    15.4        10.4
-func        fast    247.6       1.9
-shift       slow    5,032.4     -54.0
-shift       fast    5,312.3     -49.2
+func        slow    18.5        15.3
+func        fast    242.3       7.8
+shift       slow    5,023.0     15.3
+shift       fast    5,356.1     7.8
 ==========  ======  ==========  ==========
 
-The shift hold misses lie on four paths only, from each rxN_rst_n port to
-the first stage of its partition's rx reset synchronizer (run record Scan
-shift as a mode). The block-wide clk_core skew over 9,780 registers (772
-of them in the partitions) gives:
+The block-wide clk_core skew over 9,780 registers (772 of them in the
+partitions) gives:
 
-======  =========  ===================  ===========================
+======  =========  ===================  ==================================
 Corner  Skew (ps)  Late arrivals alone  Credit at the common pin
-======  =========  ===================  ===========================
-slow    138.8      105.9 ps             24.3 ps at clk_cluster4587
-fast    95.8       76.4 ps              14.1 ps at clk_cluster4587
-======  =========  ===================  ===========================
+======  =========  ===================  ==================================
+slow    87.4       42.3 ps              10.5 ps at clk_trunk_root4589
+fast    66.3       40.3 ps              5.2 ps at clk_trunk_root4589
+======  =========  ===================  ==================================
 
-The latest register is u_deskew0.stage0_data[47] behind u_gate_deskew0,
-and the earliest u_planes.u_plane1.idle_cycles[0] on the ungated clock,
-with their common point at the clock cluster.
+At the slow corner the latest register is u_regs.data_seen[9] on the
+ungated clock, and the earliest u_link1/u_status.u_idle.core_code[0]
+inside partition 1. The SRAM clock pins, which the basis leaves out,
+change neither figure.
 
 Not checked
 -----------

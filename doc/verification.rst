@@ -447,7 +447,11 @@ caught 93.3% and 95.0% at the top and 93.3% and 90.0% at the partition,
 and CI on commit 72afcb2 gave the survivors and figures of the first runs
 here. Release 1.1's ``make signoff``, with the new cases, caught 96.7% and
 95.0% at the top (survivors 19 and 97) and 93.3% and 90.0% at the
-partition, whose draw held mutant 21 (survivors 20, 21, 92 and 107). Numbers below are those of the first run of each level, and the
+partition, whose draw held mutant 21 (survivors 20, 21, 92 and 107).
+Release 1.2's ``make signoff`` gave the same figures and survivors at both
+levels (top mutant 8 is proved equivalent by the sign-off command in both
+releases).
+Numbers below are those of the first run of each level, and the
 table also keeps the survivors of earlier draws that cases of the
 testbench now catch.
 

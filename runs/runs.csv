@@ -43,3 +43,7 @@ eab_top,final,top_route_trial_5e6756a,5e6756a,19.4,0,,,5.2,0,,,,0
 eab_top,final,top_route_trim_0098708,0098708,19.6,0,,,-1.6,0,,,,0
 eab_top,final,top_route_release_1_1,4443489,19.6,0,,,2.8,0,6943.5,44982,56.1,0
 eab_top,final,top_route_sizing_e3ac317,e3ac317,19.4,0,,,-1.0,0,,,,0
+eab_top,global_route,top_grt_74cab0e,74cab0e,43.6,,,,20.1,0,,,,
+eab_top,final,top_route_trial_74cab0e,74cab0e,29.0,0,,,-4.8,0,,,,
+eab_top,global_route,top_grt_cf14b66,cf14b66,26.4,,,,15.7,0,,,,
+eab_top,final,top_route_release_1_2,cf14b66,18.5,0,,,6.3,0,7012.8,44328,56.4,0

@@ -14,16 +14,16 @@ eab_link,synth_cells,12658
 eab_link,timed_endpoints,12962
 eab_link,wire_length_um,85793.3
 eab_top,bench_egress_gbps,424.53
-eab_top,cell_area_um2,6943.54
+eab_top,cell_area_um2,7012.83
 eab_top,core_area_um2,38435.1
 eab_top,die_area_um2,38576.7
 eab_top,excepted_endpoints,24
 eab_top,exceptions,17
-eab_top,hold_slack_ns,0.002757
+eab_top,hold_slack_ns,0.006263
 eab_top,max_delays_ns,3.8714
 eab_top,period_ns,0.8889
-eab_top,power_mw,178.673
-eab_top,setup_slack_ns,0.019573
+eab_top,power_mw,178.406
+eab_top,setup_slack_ns,0.018518
 eab_top,synth_cells,35775
 eab_top,timed_endpoints,41052
-eab_top,wire_length_um,405094
+eab_top,wire_length_um,403169
