@@ -93,7 +93,9 @@ partition and the top's placement as built and reran the top from its
 clock trunk stage:
 
 1. `make signoff SIGNOFF_RECORD="--record --release"` at cf14b66 built the
-   top to GDS and ran the own scripts. Both sign-off runs stopped at once
+   top to GDS from its clock tree stage (the clock trunk stage had been
+   built alone by make at the same content, to read its log) and ran the
+   own scripts. Both sign-off runs stopped at once
    ("write it in a run of your own"), since `signoff` refuses to record a
    release run, so the targets script could not read the top's IR drop.
 2. `make signoff` at cf14b66 on the same build took every stage as built
@@ -111,7 +113,7 @@ clock trunk stage:
 | `signoff run signoff/eab_link.toml --release` | SIGNOFF PASS, 28 checks pass |
 | `signoff run signoff/eab_top.toml --release` | SIGNOFF PASS, 30 checks pass |
 | `make checks` | all pass at both levels: scan flush with the rx resets toggled, reset checks, targets, flat timing (skew 87.4 ps) |
-| `make handoff`, `make handoff-lib-check` | 20 files; the AXI arcs of the top's Liberty within 0.4 ps of the routed top (output hold 14.6 ps optimistic at SS, within its limit) |
+| `make handoff`, `make handoff-lib-check` | 20 files; the AXI arcs of the top's Liberty within -0.2 to +0.4 ps of the routed top (output hold 14.6 ps optimistic at SS, within its limit) |
 
 No single `make signoff` has run from an empty `build/` at cf14b66.
 
