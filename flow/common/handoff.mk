@@ -132,6 +132,17 @@ handoff-lib-check: $(HANDOFF)/eab_top/eab_top_slow.lib $(HANDOFF)/eab_top/eab_to
 # s_axi_wvalid removed.
 HANDOFF_TEST := $(HANDOFF)/test
 
+# $(call expect_lib_check_failure,CASE,MESSAGE,WHAT): the Liberty check on
+# the views in $(HANDOFF_TEST)/CASE must fail with MESSAGE in its report.
+define expect_lib_check_failure
+	@if $(handoff_lib_check) --views $(HANDOFF_TEST)/$(1)/eab_top_slow.lib $(HANDOFF_TEST)/$(1)/eab_top_fast.lib \
+	    --out $(HANDOFF_TEST)/$(1) > $(HANDOFF_TEST)/$(1).log 2>&1; then \
+	    echo "[handoff] FAIL: the Liberty check passed $(3)"; exit 1; fi
+	@grep -q "$(2)" $(HANDOFF_TEST)/$(1)/report.txt \
+	    || { tail -5 $(HANDOFF_TEST)/$(1).log; echo "[handoff] FAIL: not the expected message"; exit 1; }
+	@echo "[handoff] PASS: the Liberty check refuses $(3)"
+endef
+
 handoff-test:
 	@rm -rf $(HANDOFF_TEST) && mkdir -p $(HANDOFF_TEST)/eab_link $(HANDOFF_TEST)/source
 	@for suffix in odb gds spef; do echo $$suffix > $(HANDOFF_TEST)/source/6_final.$$suffix; done
@@ -166,15 +177,5 @@ handoff-test:
 	    sed '/^    pin("s_axi_wvalid") {/,/^    }/{/^      timing() {/,/^      }/d}' \
 	        $(HANDOFF)/eab_top/eab_top_$$corner.lib > $(HANDOFF_TEST)/removed/eab_top_$$corner.lib; \
 	done
-	@if $(handoff_lib_check) --views $(HANDOFF_TEST)/shifted/eab_top_slow.lib $(HANDOFF_TEST)/shifted/eab_top_fast.lib \
-	    --out $(HANDOFF_TEST)/shifted > $(HANDOFF_TEST)/shifted.log 2>&1; then \
-	    echo "[handoff] FAIL: the Liberty check passed AXI checks 40 ps short"; exit 1; fi
-	@grep -q "s_axi_wvalid rise input setup is [0-9.]* ps optimistic" $(HANDOFF_TEST)/shifted/report.txt \
-	    || { tail -5 $(HANDOFF_TEST)/shifted.log; echo "[handoff] FAIL: not the expected message"; exit 1; }
-	@echo "[handoff] PASS: the Liberty check refuses AXI checks 40 ps short"
-	@if $(handoff_lib_check) --views $(HANDOFF_TEST)/removed/eab_top_slow.lib $(HANDOFF_TEST)/removed/eab_top_fast.lib \
-	    --out $(HANDOFF_TEST)/removed > $(HANDOFF_TEST)/removed.log 2>&1; then \
-	    echo "[handoff] FAIL: the Liberty check passed a view without the arcs of s_axi_wvalid"; exit 1; fi
-	@grep -q "s_axi_wvalid rise input hold has no arc in the view" $(HANDOFF_TEST)/removed/report.txt \
-	    || { tail -5 $(HANDOFF_TEST)/removed.log; echo "[handoff] FAIL: not the expected message"; exit 1; }
-	@echo "[handoff] PASS: the Liberty check refuses a view without the arcs of s_axi_wvalid"
+	$(call expect_lib_check_failure,shifted,s_axi_wvalid rise input setup is [0-9.]* ps optimistic,AXI checks 40 ps short)
+	$(call expect_lib_check_failure,removed,s_axi_wvalid rise input hold has no arc in the view,a view without the arcs of s_axi_wvalid)
