@@ -318,6 +318,8 @@ if {[llength $changed_insts] == 0 && $removed == 0 && [dict size $changed_nets] 
     if {!$route_now || ![llength $unwired]} {
         global_route -end_incremental
         file copy -force $::env(INPUT_DB) $::env(OUTPUT_DB)
+        # file copy keeps the input's date, which make would read as stale
+        file mtime $::env(OUTPUT_DB) [clock seconds]
         puts "eco: $pass nothing to repair, database written unchanged"
         exit
     }

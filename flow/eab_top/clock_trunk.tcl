@@ -335,6 +335,11 @@ proc split_loads {net limit} {
     if {$count <= $limit} {
         return 0
     }
+    # Each group's buffer is a copy of the net's driver, so a port that
+    # drives the net directly has lost its input buffer.
+    if {![info exists driver]} {
+        error "clock_trunk: [$net getName] has $count loads and no cell to copy as their driver; its port needs an input buffer"
+    }
     set xs [lmap load $loads {lindex $load 1}]
     set ys [lmap load $loads {lindex $load 2}]
     set wide [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]
