@@ -265,7 +265,9 @@ Results on the present databases
 --------------------------------
 
 The figures below are from release 1.2's ``make signoff`` (commit cf14b66,
-see the README), on the final databases of both levels.
+see the README), on the final databases of both levels. A ``make signoff``
+from an empty build at c533a3c, with the same design inputs, gave the same
+figures.
 
 ==============================  ==========  ====================================================
 Check                           Level       Result

@@ -114,7 +114,15 @@ placed 67 buffers on 61 leaves instead of 101 on 95. The worst data slew
 is now at the scan_out[4] port buffer (output4386/A, 0.282 ns at SS),
 inside the ECO's slew margin of 10%.
 
-Not done: the release run started from the trials' build, so no
-``make signoff`` has run from an empty build at cf14b66. An ECO pass that
-has nothing to repair writes its input with the input's date, so make
-runs it again on every call; it costs about 80 s and changes nothing.
+The release run started from the trials' build. A later ``make signoff``
+from an empty build, on a fresh clone of c533a3c (the same design inputs
+as cf14b66), reproduced it: the same final DEF and netlist at both
+levels, the same SPEF apart from its date line, and the same figures in
+``runs/signoff.csv`` (README, section Release 1.2).
+
+An ECO pass that had nothing to repair wrote its input with the input's
+date, so make ran it again on every call (about 80 s, no change). Since
+06cfbcf the copy gets the current date. That commit also makes the
+scan_en split stop with a message on a net that a port drives without an
+input buffer. Rebuilt on the release's build, its clock trunk stage and
+its six ECO passes wrote databases identical to the release's.

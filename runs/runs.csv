@@ -47,3 +47,4 @@ eab_top,global_route,top_grt_74cab0e,74cab0e,43.6,,,,20.1,0,,,,
 eab_top,final,top_route_trial_74cab0e,74cab0e,29.0,0,,,-4.8,0,,,,
 eab_top,global_route,top_grt_cf14b66,cf14b66,26.4,,,,15.7,0,,,,
 eab_top,final,top_route_release_1_2,cf14b66,18.5,0,,,6.3,0,7012.8,44328,56.4,0
+eab_top,final,top_empty_build_c533a3c,c533a3c,18.5,0,,,6.3,0,7012.8,44328,56.4,0

@@ -25,6 +25,18 @@ below. Both levels are signed off:
   checks, the targets that `signoff` does not measure, and flat timing
   with a block-wide clk_core skew of 87.4 ps at SS against 100 ps.
 
+A `make signoff` from an empty `build/`, on a fresh clone of commit
+c533a3c (whose design inputs are those of cf14b66: it changed only
+documents and run records), reproduced release 1.2 in 2 h 52 min on this
+machine: the same final DEF and netlist at both levels, the same SPEF
+apart from its date line, the same figures in `runs/signoff.csv`, and
+every check passing (section Release 1.2). Commit 06cfbcf, after the
+release, changed the clock trunk and ECO scripts (a clear stop on a
+scan_en net without a cell driver, and the date of an unchanged ECO
+copy); rebuilt on the release's build, both stages wrote databases
+identical to the release's (run record Clock-pin slew and test port slew
+at the top).
+
 `signoff/pending` is empty. The run records in `runs/` give the report
 lines of each fix.
 
@@ -115,7 +127,23 @@ clock trunk stage:
 | `make checks` | all pass at both levels: scan flush with the rx resets toggled, reset checks, targets, flat timing (skew 87.4 ps) |
 | `make handoff`, `make handoff-lib-check` | 20 files; the AXI arcs of the top's Liberty within -0.2 to +0.4 ps of the routed top (output hold 14.6 ps optimistic at SS, within its limit) |
 
-No single `make signoff` has run from an empty `build/` at cf14b66.
+4. `make signoff` on a fresh clone of c533a3c with an empty `build/`
+   (2 h 52 min). Both levels gave SIGNOFF PASS (eab_link 26 checks,
+   eab_top 28, with the figures of step 2) and the own scripts ended in "checks: all
+   passed". The lock check had no locked reference to compare with in
+   that folder and was not applicable there; run alone with the
+   reference beside the clone, it passed at both levels. The final DEF
+   and netlist of both levels equalled the trials' build byte for byte,
+   the SPEF differed only in its `*DATE` line, and `runs/signoff.csv`
+   was written unchanged.
+5. On that build, `signoff run --release` gave SIGNOFF PASS at eab_link
+   (28 checks) and at eab_top (30 checks), as in step 3, with the locked
+   reference beside the clone. `make handoff` wrote the 20 files again:
+   each equals step 3's apart from the SPEF date line,
+   the GDS date records, and the order of two derate lines in the top's
+   SDC. `make handoff-lib-check` wrote the same report, `make
+   handoff-test` passed its four cases, and `make trunk-tables` changed
+   only the commit that the tables name.
 
 Release 1.1 (commit 4443489) missed the clock-pin slew (92.1 ps) and the
 data slew on the test_mode wire (0.389 ns). Release 1.0 (commit 72afcb2)
