@@ -38,7 +38,11 @@ identical to the release's (run record Clock-pin slew and test port slew
 at the top).
 
 `signoff/pending` is empty. The run records in `runs/` give the report
-lines of each fix.
+lines of each fix. Two mutants stay open (Kalamazoo-EAB verification
+plan, Surviving mutants): the partition's mutant 92, the write side's
+clear acknowledge taken one rx cycle early, is caught by no test, and the
+top's mutant 19, a partition's scan_clk pin held low, is caught only by
+the scan flush on the faulted netlist, not by the testbench.
 
 ## Targets
 
@@ -129,8 +133,8 @@ clock trunk stage:
 
 4. `make signoff` on a fresh clone of c533a3c with an empty `build/`
    (2 h 52 min). Both levels gave SIGNOFF PASS (eab_link 26 checks,
-   eab_top 28, with the figures of step 2) and the own scripts ended in "checks: all
-   passed". The lock check had no locked reference to compare with in
+   eab_top 28, with the figures of step 2) and the own scripts ended in
+   "checks: all passed". The lock check had no locked reference to compare with in
    that folder and was not applicable there; run alone with the
    reference beside the clone, it passed at both levels. The final DEF
    and netlist of both levels equalled the trials' build byte for byte,
@@ -139,9 +143,8 @@ clock trunk stage:
 5. On that build, `signoff run --release` gave SIGNOFF PASS at eab_link
    (28 checks) and at eab_top (30 checks), as in step 3, with the locked
    reference beside the clone. `make handoff` wrote the 20 files again:
-   each equals step 3's apart from the SPEF date line,
-   the GDS date records, and the order of two derate lines in the top's
-   SDC. `make handoff-lib-check` wrote the same report, `make
+   each equals step 3's apart from the SPEF date line, the GDS date
+   records, and the order of two derate lines in the top's SDC. `make handoff-lib-check` wrote the same report, `make
    handoff-test` passed its four cases, and `make trunk-tables` changed
    only the commit that the tables name.
 
