@@ -34,8 +34,10 @@ view.set_config("apply-text-trans", "true")
 view.set_config("text-color", "#000000")
 outline = layout.layer(1000, 0)
 top.shapes(outline).insert(db.DBox(*die))
-names = sorted(name for name in units if name not in ("taps", "ports", "pins"))
-order = names + [name for name in ("ports", "taps", "pins") if name in units]
+plain = ("cells", "macros", "ports", "taps", "pins")
+names = sorted(name for name in units if name not in plain)
+order = [name for name in ("cells", "macros") if name in units] + names \
+    + [name for name in ("ports", "taps", "pins") if name in units]
 for number, name in enumerate(order):
     layer = layout.layer(number + 1, 0)
     shapes = top.shapes(layer)
@@ -55,7 +57,8 @@ view.clear_layers()
 for number, name in enumerate(order):
     properties = lay.LayerPropertiesNode()
     properties.source = f"{number + 1}/0"
-    colour = {"taps": 0xD0D0D0, "ports": 0x9A9A9A, "pins": 0x000000}.get(name, colours[number % len(colours)])
+    colour = {"cells": 0xE4E4E4, "macros": 0xC8C8C8, "taps": 0xD0D0D0, "ports": 0x9A9A9A,
+              "pins": 0x000000}.get(name, colours[number % len(colours)])
     properties.fill_color = colour
     properties.frame_color = colour
     properties.dither_pattern = 0

@@ -62,19 +62,26 @@ foreach corner {slow fast} {
 }
 
 # Count cells and area
+# Spare cells add to the area but not to the cell count.
 set block [ord::get_db_block]
 set cells 0
+set spares 0
 set area 0.0
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
     if {[string match TAPCELL* [$master getName]] || [string match FILLER* [$master getName]]} continue
-    incr cells
     set area [expr {$area + [$master getWidth] * [$master getHeight] / 1e6}]
+    if {[string match spare_* [$inst getName]]} {
+        incr spares
+    } else {
+        incr cells
+    }
 }
 set core [$block getCoreArea]
 set core_area [expr {[ord::dbu_to_microns [$core dx]] * [ord::dbu_to_microns [$core dy]]}]
-puts "final: $cells cells, [format %.1f $area] um2, utilization [format %.1f [expr {100 * $area / $core_area}]]%"
+puts "final: $cells cells and $spares spare cells, [format %.1f $area] um2, utilization [format %.1f [expr {100 * $area / $core_area}]]%"
 puts $summary "cells $cells"
+puts $summary "spare_cells $spares"
 puts $summary "area [format %.1f $area]"
 puts $summary "utilization [format %.1f [expr {100 * $area / $core_area}]]"
 close $summary

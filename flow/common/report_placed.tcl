@@ -46,14 +46,20 @@ report_check_types -max_slew -max_capacitance -max_fanout -violators > [report_f
 check_setup -verbose > [report_file placed_check_setup.txt]
 
 # Count cells, area and flavours
+# Spare cells add to the area but not to the cell count or the SLVT share.
 set cells 0
+set spares 0
 set area 0.0
 set slvt 0
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
     if {[string match TAPCELL* [$master getName]]} continue
-    incr cells
     set area [expr {$area + [$master getWidth] * [$master getHeight] / 1e6}]
+    if {[string match spare_* [$inst getName]]} {
+        incr spares
+        continue
+    }
+    incr cells
     if {[string match *_SL [$master getName]]} {
         incr slvt
     }
@@ -61,6 +67,7 @@ foreach inst [$block getInsts] {
 set core [$block getCoreArea]
 set core_area [expr {[ord::dbu_to_microns [$core dx]] * [ord::dbu_to_microns [$core dy]]}]
 puts $summary "cells $cells"
+puts $summary "spare_cells $spares"
 puts $summary "area [format %.1f $area]"
 puts $summary "utilization [format %.1f [expr {100 * $area / $core_area}]]"
 puts $summary "slvt_share [format %.1f [expr {100.0 * $slvt / $cells}]]"

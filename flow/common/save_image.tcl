@@ -5,7 +5,8 @@ set block [ord::get_db_block]
 
 # List each cell's box by unit, in um
 # The unit is the first part of the flattened instance name, so the
-# picture shows where each RTL unit was placed.
+# picture shows where each RTL unit was placed. Spare cells go by their
+# region, and with SPARE_MAP set every other cell is drawn plain.
 set boxes [open $::env(BOX_LIST) w]
 set die [$block getDieArea]
 puts $boxes "die 0 0 [ord::dbu_to_microns [$die xMax]] [ord::dbu_to_microns [$die yMax]]"
@@ -14,6 +15,12 @@ foreach inst [$block getInsts] {
     set master [[$inst getMaster] getName]
     if {[string match TAPCELL* $master]} {
         set unit taps
+    } elseif {[regexp {^spare_(.+)_[0-9]+_[a-z0-9]+$} $name -> region]} {
+        set unit spare_$region
+    } elseif {[info exists ::env(SPARE_MAP)] && [[$inst getMaster] isBlock]} {
+        set unit macros
+    } elseif {[info exists ::env(SPARE_MAP)]} {
+        set unit cells
     } elseif {[regexp {^(u_[a-z_]+)\.} $name -> unit]} {
     } else {
         set unit ports

@@ -64,9 +64,14 @@ $(LINK)/2_4_pins.odb: $(call hashes,eab_link,$(LINK)/2_3_tapcell.odb flow/eab_li
 $(LINK)/2_5_pdn.odb: $(call hashes,eab_link,$(LINK)/2_4_pins.odb flow/eab_link/pdn.tcl $(LINK_SETTINGS))
 	$(call run_stage,eab_link,2_5_pdn,flow/eab_link/pdn.tcl,$(LINK)/2_4_pins.odb)
 
+# Spare cells, fixed before the placer runs
+$(LINK)/2_6_spares.odb: $(call hashes,eab_link,$(LINK)/2_5_pdn.odb flow/common/spares.tcl $(LINK_SETTINGS))
+	$(call run_stage,eab_link,2_6_spares,flow/common/spares.tcl,$(LINK)/2_5_pdn.odb)
+	@grep "^spares: [0-9]" $(LINK)/logs/2_6_spares.log
+
 # Placement
-$(LINK)/3_1_global_place.odb: $(call hashes,eab_link,$(LINK)/2_5_pdn.odb flow/common/global_place.tcl $(LINK_SETTINGS))
-	$(call run_stage,eab_link,3_1_global_place,flow/common/global_place.tcl,$(LINK)/2_5_pdn.odb)
+$(LINK)/3_1_global_place.odb: $(call hashes,eab_link,$(LINK)/2_6_spares.odb flow/common/global_place.tcl $(LINK_SETTINGS))
+	$(call run_stage,eab_link,3_1_global_place,flow/common/global_place.tcl,$(LINK)/2_6_spares.odb)
 
 $(LINK)/3_2_scan_stitch.odb: $(call hashes,eab_link,$(LINK)/3_1_global_place.odb flow/common/scan_stitch.tcl $(LINK_SETTINGS))
 	$(call run_stage,eab_link,3_2_scan_stitch,flow/common/scan_stitch.tcl,$(LINK)/3_1_global_place.odb)

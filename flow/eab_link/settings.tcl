@@ -14,6 +14,20 @@ set core_margin_x 1.08
 set core_margin_y 0.54
 set site asap7sc7p5t
 
+# Spare cells
+# Each region is a box in um, its number of clusters and the clock of its
+# flops, about 2% of the cell area in all. Late fixes land mostly in the
+# lock, marker and elastic control logic, so those boxes stand where
+# release 1.2 placed them, and the rest are spread over the core.
+set spare_regions {
+    lock          17.0  8.0 29.0 34.0 4 u_rx_clock_mux.u_mux/Y
+    marker         5.0 22.0 17.0 38.0 3 u_rx_clock_mux.u_mux/Y
+    elastic_write 44.0  8.0 56.0 34.0 4 u_rx_clock_mux.u_mux/Y
+    elastic_read  80.0  6.0 87.5 36.0 3 clk_core
+    spread_rx      2.0  2.0 60.0 40.0 6 u_rx_clock_mux.u_mux/Y
+    spread_core   60.0  2.0 87.5 40.0 3 clk_core
+}
+
 # Pins
 # An M6 shape may not be an even multiple of its 0.032 um minimum tall, so
 # M6 pins are one wire wide. M4 pins stay at 0.064 um.

@@ -81,8 +81,13 @@ $(TOP)/2_6_pdn.odb: $(call hashes,eab_top,$(TOP)/2_5_pins.odb flow/eab_top/pdn.t
 $(TOP)/2_7_clock_root.odb: $(call hashes,eab_top,$(TOP)/2_6_pdn.odb flow/eab_top/clock_root.tcl $(TOP_SETTINGS))
 	$(call run_stage,eab_top,2_7_clock_root,flow/eab_top/clock_root.tcl,$(TOP)/2_6_pdn.odb)
 
-$(TOP)/3_1_global_place.odb: $(call hashes,eab_top,$(TOP)/2_7_clock_root.odb flow/common/global_place.tcl $(TOP_SETTINGS))
-	$(call run_stage,eab_top,3_1_global_place,flow/common/global_place.tcl,$(TOP)/2_7_clock_root.odb)
+# Spare cells, fixed after the clock cluster and before the placer runs
+$(TOP)/2_8_spares.odb: $(call hashes,eab_top,$(TOP)/2_7_clock_root.odb flow/common/spares.tcl $(TOP_SETTINGS))
+	$(call run_stage,eab_top,2_8_spares,flow/common/spares.tcl,$(TOP)/2_7_clock_root.odb)
+	@grep "^spares: [0-9]" $(TOP)/logs/2_8_spares.log
+
+$(TOP)/3_1_global_place.odb: $(call hashes,eab_top,$(TOP)/2_8_spares.odb flow/common/global_place.tcl $(TOP_SETTINGS))
+	$(call run_stage,eab_top,3_1_global_place,flow/common/global_place.tcl,$(TOP)/2_8_spares.odb)
 
 $(TOP)/3_2_scan_stitch.odb: $(call hashes,eab_top,$(TOP)/3_1_global_place.odb flow/common/scan_stitch.tcl $(TOP_SETTINGS))
 	$(call run_stage,eab_top,3_2_scan_stitch,flow/common/scan_stitch.tcl,$(TOP)/3_1_global_place.odb)

@@ -281,7 +281,9 @@ def main():
     freeze = figures["freeze_utilization_pct"]
     met = abs(freeze - arguments.utilization) <= UTILIZATION_TOLERANCE and figures["freeze_core_matches"]
     extra = "" if figures["freeze_core_matches"] else ", core differs from the floorplan's"
-    judge("utilization", f"utilization at the floorplan{extra} (now {figures['utilization_pct']:.1f}%)", freeze,
+    placed = (f"now {figures['utilization_pct']:.1f}% with {figures['spare_cells']} spare cells of "
+              f"{figures['spare_area_um2']:.1f} um2, {figures['utilization_without_spares_pct']:.1f}% without")
+    judge("utilization", f"utilization at the floorplan{extra} ({placed})", freeze,
           f"{arguments.utilization:.0f} +/- {UTILIZATION_TOLERANCE:.0f}", met, "%", "", note)
     if partition:
         channels = figures["channels_um"]

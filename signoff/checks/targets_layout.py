@@ -8,6 +8,10 @@ import odb
 
 PHYSICAL = re.compile(r"^(FILLER|FILLERxp5|TAPCELL|DECAP)\w*_ASAP7_75t_")
 
+# Spare cells are counted apart from the working logic: their area joins
+# the placed utilization, but not the cell count or the SLVT share.
+SPARE = re.compile(r"^spare_")
+
 
 def open_block(path):
     database = odb.dbDatabase.create()
@@ -28,6 +32,8 @@ def utilization(block, partition_master):
     footprints = 0.0
     cells = 0
     slvt = 0
+    spare_cells = 0
+    spare_area = 0.0
     for instance in block.getInsts():
         master = instance.getMaster()
         name = master.getName()
@@ -36,6 +42,9 @@ def utilization(block, partition_master):
             footprints += area(box, units)
         elif master.isBlock():
             macro_area += area(box, units)
+        elif SPARE.match(instance.getName()):
+            spare_cells += 1
+            spare_area += master.getWidth() * master.getHeight() / units / units
         elif not PHYSICAL.match(name):
             cells += 1
             slvt += name.endswith("_SL")
@@ -44,11 +53,14 @@ def utilization(block, partition_master):
     return {
         "cells": cells,
         "slvt_cells": slvt,
+        "spare_cells": spare_cells,
+        "spare_area_um2": spare_area,
         "cell_area_um2": cell_area,
         "macro_area_um2": macro_area,
         "partition_area_um2": footprints,
         "core_area_um2": core_area,
-        "utilization_pct": 100.0 * (cell_area + macro_area) / (core_area - footprints),
+        "utilization_pct": 100.0 * (cell_area + spare_area + macro_area) / (core_area - footprints),
+        "utilization_without_spares_pct": 100.0 * (cell_area + macro_area) / (core_area - footprints),
         "core": [core.xMin(), core.yMin(), core.xMax(), core.yMax()],
     }
 
@@ -59,7 +71,9 @@ units = block.getDbUnitsPerMicron()
 partition_master = os.environ.get("PARTITION_MASTER", "")
 figures.update(utilization(block, partition_master))
 print(f"targets: {os.environ['TARGET_DB']}: {figures['cells']} cells, {figures['slvt_cells']} SLVT, "
-      f"utilization {figures['utilization_pct']:.2f}%", flush=True)
+      f"{figures['spare_cells']} spare cells ({figures['spare_area_um2']:.2f} um2), "
+      f"utilization {figures['utilization_pct']:.2f}% ({figures['utilization_without_spares_pct']:.2f}% without spares)",
+      flush=True)
 
 # Utilization at the floorplan
 # The outline was set from this database, before placement and repair
