@@ -46,52 +46,30 @@
     }
   ],
   "bench": {
-    "top": "eab_tb",
+    "top": "eab_link_tb",
     "files": [
-      "rtl/common/eab_clock_buf.v",
-      "rtl/common/eab_clock_gate.v",
-      "rtl/common/eab_sram_128x64.v",
-      "rtl/common/eab_sram_256x32.v",
-      "rtl/top/eab_axi.v",
-      "rtl/top/eab_clocks.v",
-      "rtl/top/eab_deskew.v",
-      "rtl/top/eab_egress.v",
-      "rtl/top/eab_event_counter.v",
-      "rtl/top/eab_hec.v",
-      "rtl/top/eab_merge.v",
-      "rtl/top/eab_plane_control.v",
-      "rtl/top/eab_planes.v",
-      "rtl/top/eab_regs.v",
-      "rtl/top/eab_release.v",
-      "rtl/top/eab_schedule.v",
-      "rtl/top/eab_scan_gate.v",
-      "rtl/top/eab_top.v",
-      "rtl/macros/fakeram7_128x64.v",
-      "rtl/macros/fakeram7_256x32.v",
       "model/eab_ref.sv",
-      "tb/eab_tb.sv"
+      "tb/link/eab_link_tb_pkg.sv",
+      "tb/link/eab_link_tb.sv"
     ],
     "inc": [
-      "tb"
+      "tb/link"
     ],
     "data": [
       "tests/cases"
     ],
-    "seconds": 40,
-    "instance": "dut.u_link0",
+    "seconds": 10,
     "plusargs": [
       "+test=workload",
-      "+test=ppm",
-      "+test=skew",
-      "+test=errors",
-      "+test=credits",
-      "+test=axi",
-      "+test=planes",
+      "+test=offsets +ppm=100 +first=0",
+      "+test=offsets +ppm=-100 +first=8",
+      "+test=hunt",
+      "+test=markers",
+      "+test=clear",
+      "+test=stopped",
       "+test=resets +case=alone",
       "+test=resets +case=together",
-      "+test=resets +case=random +random_start +seed=7 +verilator+rand+reset+2 +verilator+seed+7",
-      "+test=resets +case=sweep",
-      "+test=phase"
+      "+test=resets +case=random +verilator+rand+reset+2 +verilator+seed+7"
     ]
   },
   "spec": "doc/spec.rst",

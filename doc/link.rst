@@ -168,6 +168,73 @@ gated. The top asserts core_rst_n before it closes the gate, so core_hold is
 already set and the write side stays parked for as long as the plane is
 disabled.
 
+Clear timing
+~~~~~~~~~~~~
+
+The three levels of the handshake, the write pointer and the event counts
+each pass two flops of the receiving clock, so a change made at an edge of one
+clock is used by the other side from the second edge of its own clock after
+that edge. The counts below follow from this. They
+assume that a synchronizer flop takes a level that changed before its edge. A
+change that meets the edge inside the flop's setup and hold window can be
+taken one edge later.
+
+Count as F the rx_clk edge at which rx_data carries the first byte of a frame
+word. The window holding the whole word is complete at F + 1 (R0), the lock
+stage takes it at F + 4 (R3) and the write side at F + 7 (R6). lnk_locked
+changes at F + 4 of the word that gives or loses lock. A word written at F + 7
+is delivered at the third clk_core edge after F + 7, with lnk_valid high for
+that one cycle. The reader is never behind, because the core clock is faster
+than any link, so lnk_valid is low in exactly the cycles in which no written
+word is due. Each event steps its rx count at F + 7 of the word that raises
+it, idle words and the word that loses lock included. Its pulse comes at the
+third clk_core edge after that, or four edges after the previous pulse on the
+same bit if that is later.
+
+A clear that core_rst_n starts while the write side runs takes these edges:
+
+=========  ========  ================================================================
+Edge       Clock     Event
+=========  ========  ================================================================
+C0         clk_core  first edge at which core_rst_n is low. The read side holds
+R1         rx_clk    first edge after C0, or the first edge after rx_clk starts again
+                     if it was stopped
+R1 + 2     rx_clk    rx_stop is set, and no word is written after this edge
+R1 + 3     rx_clk    write pointer at the start code, rx event counts at zero (also
+                     at R1 + 4)
+R1 + 4     rx_clk    rx_stop is cleared and rx_park is set
+P + 2      clk_core  P is the first edge after R1 + 4. The read side sees the park
+H          clk_core  the later of P + 2 and the first edge at which core_rst_n is high
+                     again. The hold ends
+Q + 2      rx_clk    Q is the first edge after H. rx_park is cleared
+Q + 3      rx_clk    writing resumes with the first marker written at Q + 3 or later,
+                     that is the first marker whose F is Q - 4 or later
+=========  ========  ================================================================
+
+A core reset of ten clk_core edges or more, with both clocks at their
+nominal periods, always outlasts P + 2, so H is then the edge at which
+core_rst_n is seen high. A shorter core reset, or a recovered clock that is
+stopped during the reset, leaves H to the park.
+
+For an rx reset, count as A the first rx_clk edge at which rx_rst_n is low.
+The lock stage is cleared at A + 2, so lnk_locked is 0 after it, and rx_stop is
+set at the same edge. A word written at A + 2 or earlier is still delivered.
+With K the first clk_core edge after A + 2, core_hold is set at K + 2 and the
+hold takes effect from K + 3. Count as B the first rx_clk edge at which
+rx_rst_n is high again. After a reset of at least the minimum length the write
+side parks at B + 2, and P, H and Q follow as in the table with B + 2 in place
+of R1 + 4. The partition has to lock again before it writes, so this point is
+not seen at the pins.
+
+While the read side holds, that is at C0 and every later edge up to H for a
+core reset, or from K + 3 up to H for an rx reset, it reads nothing. A word or
+event pulse that would come at one of these edges is dropped, and lnk_valid
+and lnk_event are 0 after each of them. lnk_marker and lnk_first are 0 after
+every edge at which core_rst_n is low, and otherwise change only with a
+delivered word. lnk_data changes only with a delivered word, with one
+exception. At C0 the read side still loads the word that is due at that edge
+into lnk_data, without raising lnk_valid.
+
 Events
 ------
 

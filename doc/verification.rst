@@ -355,9 +355,8 @@ answered SLVERR had been stored) for a core reset 1 to 3 cycles after
 acceptance. The RTL has changed since, and the sweep now passes. No bench run is
 listed as open in signoff/pending.
 
-The sign-off command (``signoff run signoff/eab_link.toml --only
-design,bench``) passed its design and bench items (14 of 14 and 17 of 17)
-with these runs, with bench_egress_gbps 424.53.
+The link partition is judged with a testbench of its own (section Link
+partition testbench), and no longer with these runs.
 
 Each check added for the clk_cfg_out phase, the lock rule, near markers and
 the counters across resets was seen to fail once, on a scratch copy of the
@@ -394,13 +393,197 @@ eg_valid reset edge and the settle checks failed during development on
 faults of the testbench itself, and the sweep's SLVERR check failed on the
 earlier RTL as above.
 
+Link partition testbench
+------------------------
+
+The partition level has its own testbench, eab_link_tb, in which eab_link is
+the only design module. It drives the partition only through its ports and
+compares every output pin in every cycle with what the Kalamazoo-EAB link
+partition document and the interface document (sections Link format and
+Link partition ports) give for the words it sends. The sign-off
+configuration designs/eab_link.json names it as the partition's bench, and
+the top keeps its own.
+
+=================================  ==============================================================
+File                               Contents
+=================================  ==============================================================
+tb/link/eab_link_tb.sv             top module eab_link_tb: clocks, resets, the dut instance, the
+                                   cycle model of the crossing and the clear, pin comparisons,
+                                   stream check, watchdog
+tb/link/eab_link_tb_pkg.sv         package eab_link_tb_pkg: transmitter and receiver model
+tb/link/eab_link_tb_tasks.svh      self-check, clock and reset control, waits
+tb/link/eab_link_tb_runs.svh       the runs
+model/eab_ref.sv                   HEC, scrambler and marker layout, shared with the top
+=================================  ==============================================================
+
+The transmitter packs frame words into PCS words at a chosen byte offset.
+A run either lets it send frames at the fabric frame rate, with header
+faults, idle cells and up to two idle words among the cells of a frame, or
+queues words one at a time: markers with good or bad check bits, cell
+words, idle words and raw line words. A marker can also be held back to a
+chosen rx_clk edge.
+
+The receiver model reads the PCS words at the rx_data pins. It searches the
+16 offsets of each window, keeps the lowest match, and runs the lock table,
+the descrambler history and the delineator of the partition document. It
+places each word's lock stage at F + 4 and its write at F + 7 (Kalamazoo-EAB
+link partition, section Clear timing), so an rx reset cuts the pipeline at
+the right word. A cycle model of core_hold, rx_stop and rx_park with their
+synchronizers gives each hold, park and resume. A written word, and each
+event, is then due at the third clk_core edge after its write, with the
+spacing of event pulses and the drops of a hold. From this the testbench
+forms lnk_valid, lnk_data, lnk_marker, lnk_first and lnk_event after every
+clk_core edge, and lnk_locked after every rx_clk edge, and compares them
+exactly. lnk_data, lnk_marker and lnk_first are also checked while
+lnk_valid is low. scan_clk, scan_en, test_mode and scan_in are held at 0, and
+scan_out must read 00 in every cycle.
+
+clk_core runs at the period of ``+period_ns`` and rx_clk at 1.2047 ns, or
+100 ppm faster or slower. Every clk_core edge falls on an even femtosecond
+and every rx_clk edge on an odd one, also when a clock stops and starts
+again, so no two edges meet and each synchronizer takes a level one way
+only. This is what lets the cycle counts be compared exactly.
+
+Two checks do not rely on the receiver model. The model's descrambled cell
+words must equal the transmitter's cell data, and a stream check follows the
+pins. After each clear, delivery must start with a marker that was sent.
+From there every marker and cell word sent must arrive in order and once,
+and at the end of each part at most 12 sent words may still be in the
+pipeline. Before each run the model is checked against the HEC and
+scrambler vectors in tests/cases and the marker layout, as at the top.
+
+============================================  ================================================================
+Run (plusargs)                                Checks
+============================================  ================================================================
+test=workload                                 lock at byte offset 5, then six full frames with 2% header
+                                              faults, 10% idle cells and idle words among the cells, frame
+                                              numbers wrapping at 65,535. Every word delivered in order,
+                                              header and idle events exact
+test=offsets ppm=100 first=0                  lock at byte offsets 0 to 7 with rx_clk 100 ppm fast, with an
+                                              rx reset at word 990 of a frame before each new offset and the
+                                              reset values of lnk_valid, lnk_event and lnk_locked during it.
+                                              One full frame delivered gapless at each offset
+test=offsets ppm=-100 first=8                 the same at byte offsets 8 to 15 with rx_clk 100 ppm slow
+test=hunt                                     at offset 12, an rx reset between parts: a match 1,024 words
+                                              after the first restarts verification, and lock comes at
+                                              1,029. A verification that ends at 1,029 takes the marker
+                                              1,030 words on and locks 1,025 later. Bad check bits at
+                                              1,027 restart, and lock comes 1,026 after them. A marker with
+                                              bad check bits starts a verification that locks 1,028 words
+                                              later. Seven idle words count in the distance. The marker
+                                              pattern at offset 4 in the window of a marker at offset 12 is
+                                              taken first and times out, and is ignored during
+                                              verification at 12
+test=markers                                  at offset 3, locked at frame fffe: bad check bits over the
+                                              wrap (ffff and 0000 substituted), one, two and three missed
+                                              markers each ended by a good one with lock kept, the marker
+                                              pattern in a cell place delivered as a cell, 20, 1, 3 and 4
+                                              idle words in a row, four missed markers that lose lock (the
+                                              fourth not delivered, four marker errors, one lock loss),
+                                              and lock again
+test=clear                                    at offset 10, core resets of 40, 1, 2 and 5 edges, each
+                                              starting on an edge at which a word is due at the pins. The
+                                              top's disable and enable, with core_rst_n low, clk_core
+                                              stopped for 300 ns and started, and core_rst_n held four more
+                                              edges. Seven trials with the next marker placed one edge
+                                              early (four) or on time (three) against the resume edge,
+                                              released by the park after a reset of one or two edges or by
+                                              the pin after 24 edges, every marker but the last with bad
+                                              check bits
+test=stopped                                  at offset 14, rx_clk stopped in mid-frame while the core side
+                                              clears, and both clocks stopped and started in either order.
+                                              Eleven trials with rx_clk stopped at the end of a frame's
+                                              cells, a core reset, and rx_clk started at one of eight
+                                              phases of clk_core, the next marker one edge early (eight) or
+                                              on time (three), each with bad check bits
+test=resets case=alone                        at offset 7 with 25% header faults, core resets of 1, 2, 3,
+                                              4, 12 and 32 edges, each on an edge at which a word is due.
+                                              rx resets of 16, 27 and 38 cycles between words 150 and 600
+                                              of a frame. An rx reset 12 words into a run of idle words,
+                                              whose hold must drop the idle pulses still owed
+test=resets case=together                     three trials, with reset values at the pins during each and
+                                              lock again after each. Both resets are asserted together, or
+                                              the rx reset five clk_core edges into the core reset, and
+                                              core_rst_n is released first in two trials and rx_rst_n in
+                                              one
+test=resets case=random                       random initial state (Verilator random reset, seed 7), then
+                                              lock and three frames delivered in order
+============================================  ================================================================
+
+Every run passes on the RTL of this revision. Together the ten runs took
+1.00 s of processor time in ``signoff run signoff/eab_link.toml --only
+design,bench,coverage,mutants`` (figure rtl_simulation_s), from 0.025 s for
+test=resets case=random to 0.153 s for test=resets case=alone, and each
+simulates between 5.0 and 34.1 us. ``signoff run signoff/eab_link.toml
+--only gatesim`` passed all ten runs on the synthesized and on the final
+netlist, from the three random starts and from all ones (20 of 20 items).
+
+Some behaviour is read from the documents as follows:
+
+* The partition document lets a marker with bad check bits start a
+  verification in the hunt, and the RTL does so. The interface document
+  (section Link lock) says that a match with good check bits starts it.
+  test=hunt follows the partition document. The two documents disagree here.
+* Only the lowest matching offset of a window reaches the lock stage, so a
+  marker at the locked offset is not seen when a lower offset also matches
+  in the same window. No run places two patterns in one window while locked.
+* The rotator takes a new offset two words after a verification starts,
+  while the model uses it at once. No output shows the difference, because
+  nothing is delivered before lock and the verifying frame's cell words
+  rewrite the descrambler history.
+* lnk_data is compared while lnk_valid is low as the partition document
+  gives it (Clear timing), including the word loaded at the first edge of a
+  core reset.
+
+What is not checked:
+
+* A synchronizer that takes a level one edge late because the change met
+  its edge. The testbench's edges never meet.
+* ELASTIC_DEPTH other than 14, and rx_clk further than 100 ppm from its
+  nominal period.
+* Runs of more than 20 idle words in lock, which the idle count does not
+  carry exactly.
+* Shift mode. The RTL has no chains, and the flow's scan checks cover it.
+
+Each new check was seen to fail on a scratch copy of the RTL under the build
+folder, with all runs rebuilt on it:
+
+=============================================  ==============================================================
+Scratch change                                 First failures
+=============================================  ==============================================================
+mutant 92 (rx_cleared kept once set)           test=stopped, trial 2: "lnk_valid is 1 at clk_core edge 18400,
+                                               expected 0" and "first marker delivered is frame 623e,
+                                               expected 623f" (trials 0 and 1, at other phases, showed no
+                                               difference), and test=clear with "lnk_event is 1000 at
+                                               clk_core edge 17819, expected 0000"
+mutant 7 (no rx reset at the elastic buffer)   test=resets case=alone, the idle-gap reset: "lnk_event is 1000
+                                               at clk_core edge 33458, expected 0000"
+mutant 20 (core_code loaded outside holds)     test=stopped: "lnk_event is 0010 at clk_core edge 15601,
+                                               expected 0000", and test=clear with "lnk_event is 1010 at
+                                               clk_core edge 24816, expected 1000"
+mutant 107 (read_valid kept at a core reset)   test=resets case=alone: "core reset of 1 edges: lnk_valid,
+                                               lnk_marker, lnk_first, lnk_event are 1 0 0 0000 during the core
+                                               reset" and "lnk_valid is 1 at clk_core edge 3182, expected
+                                               0", and test=clear, test=stopped and case=together likewise
+descrambler tap 38 in place of 39              every run. In test=workload the pin comparison ("lnk_data is
+                                               04335d3e... at clk_core edge 1456, expected 00000000...") and
+                                               the stream check ("stream: word 1 delivered 04335d3e..., the
+                                               transmitter sent 00000000... next") fail together
+=============================================  ==============================================================
+
+The lock checks of test=hunt and test=markers failed during development on
+faults of the runs themselves, for example "lock lost after 1 missed
+markers" when a frame was 20 cells short, in which case the model and the
+RTL agreed.
+
 Coverage
 --------
 
 Line and branch coverage is judged by ``signoff run --only coverage`` over
-all twelve runs together, and CI runs it on both levels with the other
-function checks. At commit 8886b7b, before the RTL freeze and with the RTL
-that is frozen, it gave:
+all runs of a level's testbench together, and CI runs it on both levels with
+the other function checks. At commit 8886b7b, before the RTL freeze and with
+the RTL that is frozen, it gave the top's figures below. The partition's
+come from its own testbench on this revision.
 
 ========  ==================  ==================  ==================================================
 Level     Lines               Branches            Not reached
@@ -408,12 +591,12 @@ Level     Lines               Branches            Not reached
 eab_top   817 of 819, 99.8%   351 of 355, 98.9%   the lock window's last distance in link_lock (one
                                                   branch), and three arms of the AXI slave's next
                                                   state on a write or read that meets an error
-eab_link  99.2% of lines      98.7% of branches   from the partition's own sign-off run
+eab_link  255 of 255, 100%    77 of 77, 100%      nothing
 ========  ==================  ==================  ==================================================
 
-No exclusion is used. The eab_link figures are those of its full sign-off
-run on commit 22b612e, which runs the same bench with the partition tested
-where it stands.
+No exclusion is used. Through the top's testbench the partition had reached
+99.2% of its lines and 98.7% of its branches, in its full sign-off run on
+commit 22b612e.
 
 Surviving mutants
 -----------------
@@ -430,14 +613,15 @@ rtl_simulation_s). With the new cases the
 testbench also passed ``signoff run signoff/eab_top.toml --only gatesim``
 and the same for ``signoff/eab_link.toml`` (24 of 24 items each).
 
-========  ======  ================  ================  ====================
-Level     Cases   Overall draw      Control draw      Survivors
-========  ======  ================  ================  ====================
-eab_top   before  28 of 30, 93.3%   19 of 20, 95.0%   19, 21, 97
-eab_top   after   29 of 30, 96.7%   19 of 20, 95.0%   19, 97
-eab_link  before  27 of 30, 90.0%   18 of 20, 90.0%   20, 21, 26, 92, 107
-eab_link  after   29 of 30, 96.7%   18 of 20, 90.0%   20, 92, 107
-========  ======  ================  ================  ====================
+========  ================  ================  ================  ====================
+Level     Cases             Overall draw      Control draw      Survivors
+========  ================  ================  ================  ====================
+eab_top   before            28 of 30, 93.3%   19 of 20, 95.0%   19, 21, 97
+eab_top   after             29 of 30, 96.7%   19 of 20, 95.0%   19, 97
+eab_link  before            27 of 30, 90.0%   18 of 20, 90.0%   20, 21, 26, 92, 107
+eab_link  after             29 of 30, 96.7%   18 of 20, 90.0%   20, 92, 107
+eab_link  partition bench   30 of 30, 100%    20 of 20, 100%    none
+========  ================  ================  ================  ====================
 
 The top drew the same mutants in both runs. The partition's draw moves at
 its mutant 21, which some runs draw and others replace. The second run did
@@ -451,9 +635,20 @@ partition, whose draw held mutant 21 (survivors 20, 21, 92 and 107).
 Release 1.2's ``make signoff`` gave the same figures and survivors at both
 levels (top mutant 8 is proved equivalent by the sign-off command in both
 releases).
+The last row is the partition's own testbench (section Link partition
+testbench) on this revision, with ``signoff run signoff/eab_link.toml
+--only design,bench,coverage,mutants``. It drew the same 50 mutants as the
+partition's second run above. The same command with the top's testbench,
+run on this revision before the change, left 20, 92 and 107 as survivors
+again. The mutant check
+proved none of the 50 equivalent. A first version of the partition testbench
+missed mutants 7 and 20. The rx reset in a run of idle words and the bad
+check bits on the markers of the clear trials were added for them.
+
 Numbers below are those of the first run of each level, and the
 table also keeps the survivors of earlier draws that cases of the
-testbench now catch.
+testbench now catch. Equivalent means argued in the text below, not
+proved by the sign-off command.
 
 =====  ======  ===========================================================  ===================================
 Level  Mutant  Change                                                       Answer
@@ -466,18 +661,27 @@ top    19      the clock input of u_scan_gate2 stuck at 0, so partition 2   not 
                gets no clock at its scan_clk pin                            by the scan shift simulation
 top    21      plane 2's enable and disable steps counted from 2 (20 in     caught by test=resets case=together
                an earlier draw)
-top    97      the spacing of lock-lost pulses on plane 1 ignored           equivalent
+top    97      the spacing of lock-lost pulses on plane 1 ignored           equivalent, argued (not proved)
 top    102     the header-error count of plane 0 cleared by core_hold       caught by test=resets case=together
                alone, not only while the write side is stopped              (earlier draw)
 link   7       the rx reset no longer stopping the elastic write side       caught by test=resets case=alone
-                                                                            (earlier draw)
-link   20      the marker-error copy loaded outside holds and stepped in    equivalent
-               them
-link   21      rx_park raised before the clear acknowledge                  equivalent
-link   26      the read side released without waiting for the parked        caught by test=resets case=together
-               write pointer
-link   92      the write side's clear acknowledge taken one cycle early     not caught, timing only
-link   107     the core reset no longer clearing read_valid                 equivalent at the top
+                                                                            (earlier draw), and by the
+                                                                            partition's test=resets
+                                                                            case=alone
+link   20      the marker-error copy loaded outside holds and stepped in    caught by the partition's
+               them                                                         test=clear and test=stopped, not
+                                                                            equivalent
+link   21      rx_park raised before the clear acknowledge                  equivalent, argued (not proved)
+link   26      the read side released without waiting for the parked        caught by test=resets case=together,
+               write pointer                                                and as mutant 25 by the
+                                                                            partition testbench
+link   92      the write side's clear acknowledge taken one cycle early     caught by the partition's
+                                                                            test=clear and test=stopped
+link   107     the core reset no longer clearing read_valid                 caught by the partition's
+                                                                            test=clear, test=stopped and
+                                                                            test=resets (both cases);
+                                                                            equivalent at the top, argued
+                                                                            (not proved)
 =====  ======  ===========================================================  ===================================
 
 The cases that answer them are these:
@@ -551,7 +755,9 @@ failed ("the restarts did not straddle the point at which the stopped pair
 catches the marker", and "STATUS reads of trial 0 did not straddle the
 loss of lock" for all seven trials).
 
-The remaining survivors are argued here.
+The survivors of either testbench are discussed here. Where a mutant is
+called equivalent, that is argued and not proved, because the sign-off
+command proved none of these mutants equivalent.
 
 Mutant 97 (top) changes a pulse only when a step of the lock-lost count is
 pending while the spacing counter runs, that is within three cycles of the
@@ -559,45 +765,53 @@ previous pulse. A lock loss needs a lock first, which takes two markers, and
 then four missed markers, so two lock losses are at least five frames
 apart. Every hold forces the spacing to zero and copies the count, in the
 design and in the mutant alike. No reachable input gives two pending steps,
-so the mutant changes no output.
-
-Mutant 20 (link) loads core_code from the synchronized count outside holds
-and steps it once a cycle inside them. Outside a hold it sends the same
-pulse as the design for every step that comes more than four cycles after
-the last one, and marker errors come at most once a frame. Inside a hold
-the spacing is zero, so core_code steps towards the synchronized count on
-every edge. Every hold of the partition lasts at least five core edges (four
-held edges of the enable sequence and one more with core_hold set), and
-from the third of them the synchronizer shows the fresh count. A 2-bit
-Gray count is at most three steps from any value, so core_code equals the
-count when the hold ends, as the design's copy does.
+so the mutant changes no output. This is argued, not proved.
 
 Mutant 21 (link) raises rx_park in the first cycle that the stopped write
 side sees core_hold, one cycle before rx_cleared and while rx_stop is
 still set. Writes wait for both flags low, the read side holds while it
 sees rx_stop, and rx_stop falls on the same edge as in the design, after
-which both flags agree. The mutant changes no output.
+which both flags agree. The mutant changes no output. This is argued, not
+proved. The draws of this revision do not hold it.
 
 Mutant 107 (link) lets read_valid take read_enable on the first edge of a
-partition core reset. The partition's core_rst_n is plane_enable, so that
-word reaches the deskew channel on an edge where plane_hold is already set
-(or the core reset itself), and the channel and the plane's idle count
-discard it. core_hold is set on the same first edge, so read_valid is low
-from the next one. The mutant is visible at the partition's pins but at no
-port of the top, where the partition is used.
+partition core reset. At the partition's pins that raises lnk_valid for the
+word due at C0, which the partition document rules out (Kalamazoo-EAB link
+partition, section Clear timing), and the partition testbench starts its
+core resets on such an edge. At the top, the partition's core_rst_n is
+plane_enable, so that word reaches the deskew channel on an edge where
+plane_hold is already set (or the core reset itself), and the channel and
+the plane's idle count discard it. core_hold is set on the same first edge,
+so read_valid is low from the next one. The mutant is therefore visible at
+no port of the top. This is argued, not proved.
+
+Mutant 20 (link) loads core_code from the synchronized count outside holds
+and steps it once a cycle inside them. It was argued equivalent before,
+because the synchronizer shows the fresh count from the third edge of every
+hold. That does not hold for a clear whose hold ends at the park. The write
+side clears its event counts at R1 + 3 (Kalamazoo-EAB link partition,
+section Clear timing), and the cleared count reaches the read side only two
+or three edges before the hold ends. From a marker error count of one the
+mutant needs three steps, and where it has had only two it sends one marker
+error pulse too many after the hold. The clear trials of test=clear and
+test=stopped therefore carry a marker with bad check bits each, and both
+runs fail on the mutant. Whether the top's ports can show it was not
+examined.
 
 Mutant 92 (link) keeps rx_cleared set once it has risen, so the write side
 raises rx_park and drops rx_stop in the cycle that moves its pointer to the
-start code, one rx cycle before the design. The pointer and rx_park still
-reach the read side together, so the only effect is that a read side
-waiting for the park releases up to two rx cycles earlier, and a marker
-that reaches the write side in exactly that window is delivered instead of
-the next one. The stopped restarts above produce that window, but the
-partition's mutants are placed in all four partitions, so the lockstep
-pair shows no difference, and no other output gives the cycle at which
-writing resumes. Catching it would take a cycle model of both
-synchronizers, which the documents do not define, so the mutant is left
-open. It is not equivalent.
+start code, one rx cycle before the design. A read side that waits for the
+park then releases one or two clk_core edges earlier, and writing resumes
+up to two rx cycles earlier. The partition document now gives the rx_clk
+edge at which writing resumes, counted from the pins (Kalamazoo-EAB link
+partition, section Clear timing). The partition testbench places the next
+marker one edge before that point in four trials of test=clear and eight
+of test=stopped, at different phases of the two clocks, and on time in
+three trials of each. The design skips the early marker and delivers the
+next frame's. The mutant delivers the early one wherever its earlier
+release crosses an rx_clk edge, which in test=stopped first happens in
+trial 2. The top's testbench still cannot see it, because the mutant is
+placed in all four partitions alike.
 
 Mutant 19 (top) holds the clock input of u_scan_gate2 at 0, so partition
 2 sees no clock at its scan_clk pin. The pin must carry scan_clk in shift
