@@ -69,6 +69,7 @@ Database               Script                               Work
 2_4_pins               ``flow/eab_link/pins.tcl``           pins on the west and east edges, pin access
                                                             strips, clock mux
 2_5_pdn                ``flow/eab_link/pdn.tcl``            M1 and M2 rails, M5 and M6 straps
+2_6_spares             ``flow/common/spares.tcl``           spare-cell clusters, fixed before placement
 3_1_global_place       ``flow/common/global_place.tcl``     timing-driven global placement
 3_2_scan_stitch        ``flow/common/scan_stitch.tcl``      two chains stitched by location
 3_3_repair_design      ``flow/common/repair_design.tcl``    port buffers, slew, capacitance and fanout
@@ -93,7 +94,9 @@ the run to GDS about 25 minutes on four threads, two thirds of it in
 detailed routing.
 
 The top level runs the common stages with its own settings and adds its
-own scripts in ``flow/eab_top/``. Its back end (``flow/eab_top/backend.mk``)
+own scripts in ``flow/eab_top/``. Its spare cells are fixed in stage
+2_8_spares, after the clock cluster (2_7_clock_root) and before global
+placement. Its back end (``flow/eab_top/backend.mk``)
 has these stages after placement:
 
 =====================  ===================================  =============================================
@@ -248,9 +251,12 @@ two chains, one for each clock domain.
 =====  ===========  ============  ===================================  ======
 Chain  Input        Output        Flops                                Count
 =====  ===========  ============  ===================================  ======
-0      scan_in[0]   scan_out[0]   clocked by ``u_rx_clock_mux.u_mux``  2,979
-1      scan_in[1]   scan_out[1]   clocked by clk_core                  193
+0      scan_in[0]   scan_out[0]   clocked by ``u_rx_clock_mux.u_mux``  3,013
+1      scan_in[1]   scan_out[1]   clocked by clk_core                  205
 =====  ===========  ============  ===================================  ======
+
+The counts include the spare flops, 34 on the rx chain and 12 on the
+clk_core chain (Kalamazoo-EAB metal-only changes, section Spare cells).
 
 A chain runs west to east and back in bands of 20 rows. The chain output goes
 through an AND2 with test_mode and a buffer to its port, so scan_out is 0 in

@@ -241,12 +241,14 @@ def main():
                   own["latest_clk_cfg"] <= CLK_CFG_INSERTION, "ps", corner, note)
 
             # Share of clk_core flops behind a regional gate
+            # Spare flops hang on their region's clock, so they count like
+            # any register on a gated or free branch.
             partition_flops = int(inner["registers_clk_core"])
             gated_pins = sum(str(own[f"pin_source_clk_core_{name}"]).startswith("gate") for name in instances)
             gated = own["gated_clk_core"] + gated_pins * partition_flops
             total = own["registers_clk_core"] + len(instances) * partition_flops
             share = 100.0 * gated / total
-            judge("gated_flops", f"clk_core flops behind a gate ({int(gated)} of {int(total)})", share,
+            judge("gated_flops", f"clk_core flops behind a gate ({int(gated)} of {int(total)}, spares included)", share,
                   GATED_SHARE, share >= GATED_SHARE, "%", corner, note)
 
         # Gate enables at every corner
