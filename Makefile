@@ -4,6 +4,7 @@ include flow/common/flow.mk
 include flow/eab_link/eab_link.mk
 -include flow/eab_top/eab_top.mk
 include flow/common/handoff.mk
+include flow/common/metal_eco.mk
 include signoff/checks/checks.mk
 
 .PHONY: model

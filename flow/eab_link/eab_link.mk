@@ -148,6 +148,13 @@ link-signoff: link-final
 link-final-image: $(LINK)/6_final.gds
 	$(PYTHON_EXE) flow/common/draw_layout.py $(LINK)/6_final.gds runs/eab_link_final.png
 
+# Spare map of the final database for the ECO document
+.PHONY: link-spare-image
+link-spare-image: $(LINK)/6_final.odb
+	SPARE_MAP=1 INPUT_DB=$(LINK)/6_final.odb BOX_LIST=$(LINK)/reports/spare_boxes.txt \
+	    $(OPENROAD) -exit -no_init flow/common/save_image.tcl > $(LINK)/logs/spare_image.log 2>&1
+	$(PYTHON_EXE) flow/common/draw_boxes.py $(LINK)/reports/spare_boxes.txt runs/eab_link_spares.png
+
 # Elastic depth trials
 # Each even depth that the architecture allows is synthesized on its own,
 # and the cell counts are printed for the choice of ELASTIC_DEPTH.

@@ -49,6 +49,16 @@ top-cts: $(TOP_BE)/4_9_retime.odb
 top-route: $(TOP_BE)/5_4_fill.odb
 top-final: $(TOP_BE)/6_final.gds
 
+# Pictures of the final database for the run records
+.PHONY: top-final-image top-spare-image
+top-final-image: $(TOP_BE)/6_final.gds
+	$(PYTHON_EXE) flow/common/draw_layout.py $(TOP_BE)/6_final.gds runs/eab_top_final.png
+
+top-spare-image: $(TOP_BE)/6_final.odb
+	SPARE_MAP=1 INPUT_DB=$(TOP_BE)/6_final.odb BOX_LIST=$(TOP_BE)/reports/spare_boxes.txt \
+	    $(OPENROAD) -exit -no_init flow/common/save_image.tcl > $(TOP_BE)/logs/spare_image.log 2>&1
+	$(PYTHON_EXE) flow/common/draw_boxes.py $(TOP_BE)/reports/spare_boxes.txt runs/eab_top_spares.png
+
 # Start from the placed top
 # The placed database is copied whenever its content changes, and make
 # top-be-start takes up the one that is there without rebuilding it.
