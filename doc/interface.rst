@@ -268,8 +268,9 @@ Link lock
 ~~~~~~~~~
 
 A partition hunts for the marker pattern at all 16 byte offsets of the
-window made of the previous and the present PCS word. A match with good
-check bits starts verification at that offset. A second match with good
+window made of the previous and the present PCS word. A match starts
+verification at that offset, since the hunt does not test the check bits,
+and the lowest offset is taken when several match. A second match with good
 check bits at the same offset 1,025 to 1,029 words after the first gives
 lock, and that marker is the first word delivered. During verification a
 match at the same offset too early, or one with bad check bits, restarts
