@@ -89,24 +89,19 @@ set cluster_pitch 3.24
 # Each takes the clock of the registers that release 1.2 placed there. In
 # the cluster gap they keep to both ends, clear of the gate row and the
 # trunk taps around x = 123.6 um. None stands in a partition channel.
-# The north strip is full with the AXI slave and the registers: with 14
-# clusters there, repair buffers were legalized up to 54 um away and the
-# AXI paths missed by 131 ps at global route. The register spares
-# therefore stand mostly in the plane 0 channel, where the counters are.
 set spare_regions {
-    registers  95.0 212.5 148.0 221.5  3 u_clocks.u_core_mux.u_mux/Y
-    counters  116.0 190.0 131.0 211.0  5 u_clocks.u_core_mux.u_mux/Y
-    axi       130.0 212.5 148.0 221.5  1 clk_cfg_out
+    registers  95.0 212.5 172.0 221.5 10 u_clocks.u_core_mux.u_mux/Y
+    axi       105.0 215.0 128.0 221.5  2 clk_cfg_out
     cluster_w  98.0 104.5 108.0 112.5  3 u_clocks.u_core_mux.u_mux/Y
     cluster_e 139.0 104.5 149.0 112.5  3 u_clocks.u_core_mux.u_mux/Y
-    merge     151.0   6.0 172.0 178.0 16 u_clocks.u_gate_merge.u_icg/GCLK
-    deskew0   116.0 168.0 131.0 189.0  4 u_clocks.u_gate_deskew0.u_icg/GCLK
+    merge     151.0   6.0 172.0 178.0 14 u_clocks.u_gate_merge.u_icg/GCLK
+    deskew0   116.0 168.0 131.0 211.0  4 u_clocks.u_gate_deskew0.u_icg/GCLK
     deskew1   116.0 114.0 131.0 157.0  4 u_clocks.u_gate_deskew1.u_icg/GCLK
     deskew2   116.0  60.0 131.0 103.0  4 u_clocks.u_gate_deskew2.u_icg/GCLK
     deskew3   116.0   6.0 131.0  49.0  4 u_clocks.u_gate_deskew3.u_icg/GCLK
-    north       5.0 212.5  93.0 221.5  3 u_clocks.u_gate_deskew0.u_icg/GCLK
-    gap01      98.0 158.5 149.0 166.5  7 u_clocks.u_gate_deskew1.u_icg/GCLK
-    gap23      98.0  50.5 149.0  58.5  7 u_clocks.u_gate_merge.u_icg/GCLK
+    north       5.0 212.5  93.0 221.5  6 u_clocks.u_gate_deskew0.u_icg/GCLK
+    gap01      98.0 158.5 149.0 166.5  5 u_clocks.u_gate_deskew1.u_icg/GCLK
+    gap23      98.0  50.5 149.0  58.5  5 u_clocks.u_gate_merge.u_icg/GCLK
     south      95.0   0.6 170.0   5.0  4 u_clocks.u_gate_deskew3.u_icg/GCLK
 }
 
