@@ -156,9 +156,18 @@ $(foreach eco,$(TOP_BE_ECOS),$(eval $(call top_eco,$(word 1,$(subst :, ,$(eco)))
 .PHONY: top-eco
 top-eco: $(TOP_BE)/5_5_eco.odb
 
+# Slew ECO
+# Pins over the slew limit on the extracted routes get a stronger driver
+# and a buffer halfway, and a register far from its clock leaf moves to
+# the nearest leaf of its tap. The ECO passes repair slew on placement
+# estimates, which missed long detoured nets in the north strip.
+$(TOP_BE)/5_6_slew_eco.odb: $(call hashes,eab_top_be,$(TOP_BE)/5_5_eco.odb flow/eab_top/slew_eco.tcl flow/common/fillers.tcl $(TOP_BE_SETTINGS))
+	$(call run_backend,5_6_slew_eco,flow/eab_top/slew_eco.tcl,$(TOP_BE)/5_5_eco.odb)
+	@grep "^slew_eco:" $(TOP_BE)/logs/5_6_slew_eco.log
+
 # Final database, parasitics and GDS
-$(TOP_BE)/6_final.odb: $(call hashes,eab_top_be,$(TOP_BE)/5_5_eco.odb flow/common/final.tcl $(TOP_BE_SETTINGS))
-	$(call run_backend,6_final,flow/common/final.tcl,$(TOP_BE)/5_5_eco.odb)
+$(TOP_BE)/6_final.odb: $(call hashes,eab_top_be,$(TOP_BE)/5_6_slew_eco.odb flow/common/final.tcl $(TOP_BE_SETTINGS))
+	$(call run_backend,6_final,flow/common/final.tcl,$(TOP_BE)/5_6_slew_eco.odb)
 
 $(TOP_BE)/6_final.def $(TOP_BE)/6_final.spef: $(TOP_BE)/6_final.odb
 
