@@ -129,9 +129,10 @@ the working logic:
 - The SLVT share is taken over the working cells only. The spares are all
   LVT, so counting them would lower the share.
 - The utilization at the floorplan is read from the database before the
-  spare stage, so it stays the frozen netlist's figure. The placed and
-  final utilization is given with the spares, and the target check also
-  gives it without them.
+  spare stage, so it stays the frozen netlist's figure (58.0% and 52.0%).
+  The placed and final utilization is given with the spares, and the
+  target check also gives it without them: 67.5% and 66.2% in the
+  partition, 57.3% and 56.7% at the top, in the release 1.3 candidate.
 - The share of clk_core flops behind a regional gate counts the spare
   flops like any register of their clock: those of the deskew, merge and
   gap regions as gated, those of the register strip and the cluster gap

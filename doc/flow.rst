@@ -122,6 +122,10 @@ Database               Script                               Work
 5_5_eco_func_slow,                                          trims the early clk_core leaves.
 5_5_eco_route,
 5_5_eco
+5_6_slew_eco           ``slew_eco.tcl``                     pins over the slew limit on the extracted
+                                                            routes: driver sized up and a buffer halfway;
+                                                            registers far from their clock leaf moved to
+                                                            the nearest leaf of their tap
 6_final                ``flow/common/final.tcl``            DEF, netlist and SPEF of the ECO's database
 =====================  ===================================  =============================================
 

@@ -264,44 +264,45 @@ checks_late_clock_leaf.sdc     flat_timing   the leaf buffer of one clk_core reg
 Results on the present databases
 --------------------------------
 
-The figures below are from release 1.2's ``make signoff`` (commit cf14b66,
-see the README), on the final databases of both levels. A ``make signoff``
-from an empty build at c533a3c, with the same design inputs, gave the same
-figures.
+The figures below are from the release 1.3 candidate's ``make signoff``
+(commit d9c0e92, see the README), on the final databases of both levels
+with their spare cells. Release 1.2's are in the README beside them.
 
 ==============================  ==========  ====================================================
 Check                           Level       Result
 ==============================  ==========  ====================================================
-scan shift simulation           eab_link    pass, chain 0 2,979 flops, chain 1 193 flops, rx_rst_n
-                                            toggled
-scan shift simulation           eab_top     pass, 16 chains with the partitions', 21,797 flops,
-                                            rx0_rst_n to rx3_rst_n toggled
+scan shift simulation           eab_link    pass, chain 0 3,013 flops, chain 1 205 flops (46
+                                            spare flops among them), rx_rst_n toggled
+scan shift simulation           eab_top     pass, 16 chains with the partitions', 22,117 flops (320
+                                            spare flops among them), rx0_rst_n to rx3_rst_n toggled
 reset check, RTL                eab_link    pass, 416 samples, none unknown
 reset check, netlist            eab_link    pass, 416 samples, none unknown
 reset check, RTL                eab_top     pass, 412 samples, none unknown
 reset check, netlist            eab_top     pass, 412 samples, none unknown
 targets                         eab_link    pass, every target met
 targets                         eab_top     pass, every target met
-flat timing, partition alone    eab_link    pass, +69.9 ps setup, +11.2 ps hold, 22.3 ps skew
-flat timing                     eab_top     pass, +18.5 ps setup, +7.8 ps hold, 87.4 ps skew
+flat timing, partition alone    eab_link    pass, +34.9 ps setup, +13.4 ps hold, 19.3 ps skew
+flat timing                     eab_top     missed, -17.2 ps setup, +4.5 ps hold, 145.8 ps skew (pending)
 ==============================  ==========  ====================================================
 
 =====================================  ==================  ========================  ==========
 Target                                 eab_link 6_final    eab_top 6_final           Limit
 =====================================  ==================  ========================  ==========
-clk_core insertion                     209.6 ps            504.2 ps                  595 ps
-clk_core skew (late arrivals alone)    40.3 ps (14.9)                                80 ps
-clk_core spread over partition pins                        17.9 ps                   25 ps
-rx_clk insertion                       226.1 ps            228.9 ps                  350 ps
-rx_clk skew (late arrivals alone)      41.9 ps (12.8)      42.2 ps                   80 ps
-clk_cfg insertion                                          509.6 ps                  714 ps
-clk_core flops behind a gate                               89.6% (8,758 of 9,780)    85%
-worst gate enable setup slack                              382.3 ps (slow)           0 ps
-SLVT share                             4.5%                4.8% (4.6% block)         25%
-utilization at the floorplan           58.0% (66.0% now)   52.0% (56.4% now)         58%, 52%
+clk_core insertion                     224.2 ps            561.9 ps                  595 ps
+clk_core skew (late arrivals alone)    35.3 ps (8.7)                                 80 ps
+clk_core spread over partition pins                        10.6 ps                   25 ps
+rx_clk insertion                       225.2 ps            227.8 ps                  350 ps
+rx_clk skew (late arrivals alone)      41.7 ps (12.9)      41.9 ps                   80 ps
+clk_cfg insertion                                          516.3 ps                  714 ps
+clk_core flops behind a gate                               89.4% (8,906 of 9,960)    85%
+worst gate enable setup slack                              359.5 ps (slow)           0 ps
+SLVT share                             4.5%                4.7% (4.6% block)         25%
+utilization at the floorplan           58.0%               52.0%                     58%, 52%
+utilization now, with spares           67.5%               57.3%
+utilization now, without spares        66.2%               56.7%
 widest channel, cells in channels                          11.8 um, none             12 um
-free M7 tracks                                             75.2%                     33.3%
-static IR drop                         0.22%               1.03%                     0.5%, 2.5%
+free M7 tracks                                             74.1%                     33.3%
+static IR drop                         0.26%               1.04%                     0.5%, 2.5%
 =====================================  ==================  ========================  ==========
 
 Flat timing of the whole block (top and partition netlists with their
@@ -310,26 +311,21 @@ SPEF) gives:
 ==========  ======  ==========  ==========
 Mode        Corner  Setup (ps)  Hold (ps)
 ==========  ======  ==========  ==========
-func        slow    18.5        15.3
-func        fast    242.3       7.8
-shift       slow    5,023.0     15.3
-shift       fast    5,356.1     7.8
+func        slow    -17.2       22.3
+func        fast    264.3       6.9
+shift       slow    4,973.8     22.3
+shift       fast    5,332.1     4.5
 ==========  ======  ==========  ==========
 
-The block-wide clk_core skew over 9,780 registers (772 of them in the
-partitions) gives:
-
-======  =========  ===================  ==================================
-Corner  Skew (ps)  Late arrivals alone  Credit at the common pin
-======  =========  ===================  ==================================
-slow    87.4       42.3 ps              10.5 ps at clk_trunk_root4589
-fast    66.3       40.3 ps              5.2 ps at clk_trunk_root4589
-======  =========  ===================  ==================================
-
-At the slow corner the latest register is u_regs.data_seen[9] on the
-ungated clock, and the earliest u_link1/u_status.u_idle.core_code[0]
-inside partition 1. The SRAM clock pins, which the basis leaves out,
-change neither figure.
+The block-wide clk_core skew is 145.8 ps at the slow corner (105.9 ps of
+late spread, 22.5 ps of credit at clk_cluster4642) and 96.8 ps at the fast
+corner. The latest register is u_planes.u_plane2.valid_seen, on the free
+clk_core leaf whose clock-pin slew is pending, and the earliest
+u_deskew0.stage1_data[94] behind the plane 0 gate. The worst setup is on
+the rx data inputs of partition 0 (rx0_data[48] to
+u_link0/u_capture.present_word[48]), through 14 hold buffers inside the
+partition. Both stand in ``signoff/pending`` (run record Spare cells at
+both levels).
 
 Not checked
 -----------

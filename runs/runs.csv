@@ -48,3 +48,8 @@ eab_top,final,top_route_trial_74cab0e,74cab0e,29.0,0,,,-4.8,0,,,,
 eab_top,global_route,top_grt_cf14b66,cf14b66,26.4,,,,15.7,0,,,,
 eab_top,final,top_route_release_1_2,cf14b66,18.5,0,,,6.3,0,7012.8,44328,56.4,0
 eab_top,final,top_empty_build_c533a3c,c533a3c,18.5,0,,,6.3,0,7012.8,44328,56.4,0
+eab_link,final,link_spares_0c196ae,0c196ae,34.9,0,194.1,0,13.4,0,2428.5,15564,67.5,0
+eab_top,global_route,top_grt_spares_0c196ae,0c196ae,-131.0,,,,-21.8,0,,,,
+eab_top,global_route,top_grt_fewer_north_spares_stopped,2be3bc5,-19.8,,,,-10.1,,,,,
+eab_top,final,top_spares_0c196ae,0c196ae,10.0,0,,,8.9,0,7222.5,44830,57.3,0
+eab_top,final,top_slew_eco_d9c0e92,d9c0e92,10.0,0,,,9.2,0,7225.0,44839,57.3,0

@@ -13,79 +13,131 @@ top level (eab_top) with 17 SRAM macros.
 
 ## Status
 
-Release 1.2 is commit cf14b66, at which `make signoff` gave the figures
-below. Both levels are signed off:
+Release 1.2 (commit cf14b66) is the last release signed off at both
+levels (section Release 1.2). Release 1.3 adds spare cells to the base
+layers of both levels, a scripted metal-only ECO stage, and a testbench of
+the partition's own (section Release 1.3 candidate). It is not signed off:
 
-- eab_link gives SIGNOFF PASS (27 checks), and SIGNOFF PASS with
-  `--release` (28).
-- eab_top gives SIGNOFF PASS (29 checks), setup and hold in both modes at
-  every corner, slew, clocks, DRC, LVS, IR drop and the levels check
-  among them, and SIGNOFF PASS with `--release` (30).
-- Every own script passes on both levels: scan flush, four-state reset
-  checks, the targets that `signoff` does not measure, and flat timing
-  with a block-wide clk_core skew of 87.4 ps at SS against 100 ps.
+- eab_link gives SIGNOFF PASS (27 checks) with the spares and its own
+  testbench, and every own script passes at the partition.
+- eab_top misses the clock-pin slew at TT (89.0 ps on one leaf, limit
+  60 ps), which stands in `signoff/pending` with its cause.
+- The own flat timing of the whole block misses setup on the rx data inputs
+  of partition 0 (-17.3 ps at SS) and the block-wide clk_core skew
+  (145.8 ps at SS, limit 100 ps), both in `signoff/pending`.
 
-A `make signoff` from an empty `build/`, on a fresh clone of commit
-c533a3c (whose design inputs are those of cf14b66: it changed only
-documents and run records), reproduced release 1.2 in 2 h 52 min on this
-machine: the same final DEF and netlist at both levels, the same SPEF
-apart from its date line, the same figures in `runs/signoff.csv`, and
-every check passing (section Release 1.2). Commit 06cfbcf, after the
-release, changed the clock trunk and ECO scripts (a clear stop on a
-scan_en net without a cell driver, and the date of an unchanged ECO
-copy); rebuilt on the release's build, both stages wrote databases
-identical to the release's (run record Clock-pin slew and test port slew
-at the top).
-
-`signoff/pending` is empty. The run records in `runs/` give the report
-lines of each fix. Two mutants stay open (Kalamazoo-EAB verification
-plan, Surviving mutants): the partition's mutant 92, the write side's
-clear acknowledge taken one rx cycle early, is caught by no test, and the
-top's mutant 19, a partition's scan_clk pin held low, is caught only by
-the scan flush on the faulted netlist, not by the testbench.
+The release 1.3 candidate's figures come from one `make signoff` on an
+empty `build/`, started at commit 0c196ae and carried on at later commits
+as section Release 1.3 candidate describes. The partition's testbench
+catches all 50 mutants of its draw, mutant 92 (the write side's clear
+acknowledge one rx cycle early) and 107 among them. The top's mutant 19, a
+partition's scan_clk pin held low, is still caught only by the scan flush
+on the faulted netlist, not by the testbench (Kalamazoo-EAB verification
+plan, Surviving mutants).
 
 ## Targets
 
-Figures from release 1.2's `make signoff` (below). Slack is the worst
-over every path group of the mode; "flat" figures come from the own flat
-timing of both netlists with their SPEF.
+Release 1.3 candidate figures are from its `make signoff` (section Release
+1.3 candidate), release 1.2's from its own (section Release 1.2). Slack is
+the worst over every path group of the mode; "flat" figures come from the
+own flat timing of both netlists with their SPEF.
 
-| Target (specification) | Limit | Measured | Source |
-|---|---|---|---|
-| eab_link setup, func, SS / FF | met | +69.9 / +290.6 ps | sign-off |
-| eab_link hold, func, SS / FF | met | +31.5 / +13.4 ps | sign-off |
-| eab_link setup / hold, shift, SS / FF | met | +5,063 / +5,397 ps, +25.5 / +11.2 ps | sign-off |
-| eab_top setup, func, SS / FF | met | +18.5 / +241.2 ps | sign-off |
-| eab_top hold, func, SS / FF | met | +15.3 / +10.1 ps | sign-off |
-| eab_top setup / hold, shift, SS / FF | met | +5,062 / +5,355 ps, +15.3 / +6.3 ps | sign-off |
-| whole block, flat, func: setup / hold at SS, hold at FF | met | +18.5 ps / +15.3 ps, +7.8 ps | own flat timing |
-| whole block, flat, shift hold, SS / FF | met | +15.3 / +7.8 ps | own flat timing |
-| clk_core insertion, partition flops included | 595 ps | 504.2 ps | own targets |
-| clk_core skew, block-wide, flat (CRPR), SS / FF | 100 ps | 87.4 / 66.3 ps (42.3 / 40.3 ps late spread), the same with the SRAM clock pins | own flat timing |
-| clk_core skew in the partition | 80 ps | 40.3 ps (14.9 ps late spread) | own targets, eab_link |
-| clk_core spread over the four partition pins, SS / TT / FF | 25 ps | 17.9 / 12.7 / 9.9 ps | own targets |
-| rx_clk insertion from the top's port / in the partition | 350 ps | 228.9 / 226.1 ps | own targets |
-| rx_clk skew | 80 ps | 42.2 ps | own targets |
-| clk_cfg insertion | 714 ps | 509.6 ps | own targets |
-| clk_core flops behind a regional gate | 85% | 89.6% (8,758 of 9,780) | own targets |
-| gate-enable setup slack, SS / TT / FF | 0 ps | 382.3 / 519.2 / 599.1 ps | own targets |
-| data slew, every corner and mode, eab_link / eab_top | 320 ps | 282 / 282 ps | sign-off |
-| clock-pin slew at TT, eab_link / eab_top | 60 ps | 21.1 / 42.1 ps | sign-off |
-| SLVT share, eab_link / block | 25% | 4.5% / 4.6% | own targets |
-| static IR drop, eab_link (VDD / VSS) | 0.5% | 0.21% / 0.22% | sign-off |
-| static IR drop, eab_top (VDD / VSS) | 2.5% | 1.02% / 1.03% | sign-off |
-| egress throughput at full load | 424.0 Gb/s | 424.53 Gb/s | bench test=workload |
-| cells, eab_link (planned 20,000) | estimate | 12,658 synthesized, 15,520 routed | sign-off |
-| cells, eab_top's own (planned 17,000) | estimate | 35,775 synthesized, 44,328 placed and routed | sign-off |
-| utilization at the floorplan, eab_link / eab_top | 58% / 52% | 58.0% / 52.0% | own targets |
-| outline, eab_link / eab_top | 3,784.8 / 38,577.0 um2 | 89.856 x 42.12 / 173.394 x 222.48 um | sign-off goals |
-| plain channels between partitions | 12 um | 11.8 um, no cell in them | own targets |
-| M7 left to the cross-port buses | one third | 75.2% of tracks free, ten bands of 91 tracks | own targets |
-| DRC / router markers, eab_top | 0 | 0 / 0 | sign-off |
-| scan flush, every chain | passes | eab_link 2 chains, eab_top 16 chains (21,797 flops), rx resets toggled | own scan flush |
-| four-state reset, RTL and netlist | no unknown output | passes at both levels | own reset check |
-| mutants caught, overall / control, eab_top / eab_link | 85% / 70% | 96.7 / 95.0%, 93.3 / 90.0% | sign-off |
-| line / branch coverage, eab_top | 90% / 90% | 99.8% / 98.9% | sign-off |
+| Target (specification) | Limit | Release 1.3 candidate | Release 1.2 | Source |
+|---|---|---|---|---|
+| eab_link setup, func, SS / FF | met | +34.9 / +291.9 ps | +69.9 / +290.6 ps | sign-off |
+| eab_link hold, func, SS / FF | met | +38.3 / +13.4 ps | +31.5 / +13.4 ps | sign-off |
+| eab_link setup / hold, shift, SS / FF | met | +5,018 / +5,373 ps, +38.3 / +13.4 ps | +5,063 / +5,397 ps, +25.5 / +11.2 ps | sign-off |
+| eab_top setup, func, SS / FF | met | +10.0 / +263.7 ps | +18.5 / +241.2 ps | sign-off |
+| eab_top hold, func, SS / FF | met | +22.3 / +10.0 ps | +15.3 / +10.1 ps | sign-off |
+| eab_top setup / hold, shift, SS / FF | met | +5,010 / +5,342 ps, +22.3 / +9.2 ps | +5,062 / +5,355 ps, +15.3 / +6.3 ps | sign-off |
+| whole block, flat, func: setup / hold at SS, hold at FF | met | -17.2 ps (missed) / +22.3 ps, +6.9 ps | +18.5 ps / +15.3 ps, +7.8 ps | own flat timing |
+| whole block, flat, shift hold, SS / FF | met | +22.3 / +4.5 ps | +15.3 / +7.8 ps | own flat timing |
+| clk_core insertion, partition flops included | 595 ps | 561.9 ps | 504.2 ps | own targets |
+| clk_core skew, block-wide, flat (CRPR), SS | 100 ps | 145.8 ps, missed (105.9 ps late spread) | 87.4 ps (42.3 ps late spread) | own flat timing |
+| clk_core skew in the partition | 80 ps | 35.3 ps (8.7 ps late spread) | 40.3 ps (14.9 ps late spread) | own targets, eab_link |
+| clk_core spread over the four partition pins, SS / TT / FF | 25 ps | 10.6 / 9.8 / 9.6 ps | 17.9 / 12.7 / 9.9 ps | own targets |
+| rx_clk insertion from the top's port / in the partition | 350 ps | 227.8 / 225.2 ps | 228.9 / 226.1 ps | own targets |
+| rx_clk skew | 80 ps | 41.9 ps | 42.2 ps | own targets |
+| clk_cfg insertion | 714 ps | 516.3 ps | 509.6 ps | own targets |
+| clk_core flops behind a regional gate | 85% | 89.4% (8,906 of 9,960, spare flops included) | 89.6% (8,758 of 9,780) | own targets |
+| gate-enable setup slack, SS / TT / FF | 0 ps | 359.5 / 503.2 / 587.2 ps | 382.3 / 519.2 / 599.1 ps | own targets |
+| data slew, every corner and mode, eab_link / eab_top | 320 ps | 233 / 314 ps | 282 / 282 ps | sign-off |
+| clock-pin slew at TT, eab_link / eab_top | 60 ps | 16.3 / 89.0 (missed, pending) ps | 21.1 / 42.1 ps | sign-off |
+| SLVT share of the working cells, eab_link / block | 25% | 4.5% / 4.6% (top alone 4.7%) | 4.5% / 4.6% | own targets |
+| static IR drop, eab_link (VDD / VSS) | 0.5% | 0.26% / 0.24% | 0.21% / 0.22% | sign-off |
+| static IR drop, eab_top (VDD / VSS) | 2.5% | 1.02% / 1.04% | 1.02% / 1.03% | sign-off |
+| egress throughput at full load | 424.0 Gb/s | 424.53 Gb/s | 424.53 Gb/s | bench test=workload (top) |
+| cells, eab_link (planned 20,000) | estimate | 12,658 synthesized, 15,564 routed and 391 spare | 12,658 synthesized, 15,520 routed | sign-off, own targets |
+| cells, eab_top's own (planned 17,000) | estimate | 35,775 synthesized, 44,839 placed and routed and 1,156 spare | 35,775 synthesized, 44,328 placed and routed | sign-off, own targets |
+| spare cells, eab_link / eab_top | about 2% of the cell area | 47.6 um2 (2.0%) / 140.8 um2 (2.0%) of release 1.2's | none | spare stage |
+| utilization at the floorplan, eab_link / eab_top | 58% / 52% | 58.0% / 52.0% | 58.0% / 52.0% | own targets |
+| placed utilization with / without spares, eab_link / eab_top | reported | 67.5 / 66.2%, 57.3 / 56.7% | 66.0%, 56.4% | own targets |
+| outline, eab_link / eab_top | 3,784.8 / 38,577.0 um2 | 89.856 x 42.12 / 173.394 x 222.48 um | the same | sign-off goals |
+| plain channels between partitions | 12 um | 11.8 um, no cell in them | 11.8 um, no cell in them | own targets |
+| M7 left to the cross-port buses | one third | 74.1% of tracks free, ten bands of 91 tracks | 75.2% of tracks free | own targets |
+| DRC / router markers, eab_top | 0 | 0 / 0 | 0 / 0 | sign-off |
+| scan flush, every chain | passes | eab_link 2 chains (3,218 flops), eab_top 16 chains (22,117 flops, 320 of them spare), rx resets toggled | eab_link 2 chains, eab_top 16 chains (21,797 flops), rx resets toggled | own scan flush |
+| four-state reset, RTL and netlist | no unknown output | passes at both levels | passes at both levels | own reset check |
+| mutants caught, overall / control, eab_top / eab_link | 85% / 70% | 96.7 / 95.0%, 100 / 100% (partition's own testbench) | 96.7 / 95.0%, 93.3 / 90.0% | sign-off |
+| line / branch coverage, eab_top / eab_link | 90% / 90% | 99.8 / 98.9%, 100 / 100% | 99.8 / 98.9%, 99.2 / 98.7% | sign-off |
+
+## Release 1.3 candidate
+
+The candidate is commit d9c0e92. It keeps the RTL, the outline and
+the floorplan of release 1.2 and adds:
+
+- **Spare cells.** 23 clusters (391 cells) in the partition and 68 (1,156
+  cells) at the top, each about 2% of the level's cell area, fixed before
+  global placement in the regions where late fixes usually land. Their
+  map, counts, ties and flops are in the Kalamazoo-EAB metal-only changes,
+  section Spare cells, with the pictures `runs/eab_link_spares.png` and
+  `runs/eab_top_spares.png`.
+- **A metal-only ECO stage.** `make metal-eco` applies a change file to a
+  routed final database, refuses any change to the base layers, and
+  reroutes only what changed; `make metal-eco-frozen` runs the frozen check
+  with keep = base_layers against the release database. A trial on a copy
+  of the partition passed the frozen check with every cell figure at 0,
+  and a moved cell failed it (run record Metal-only ECO trial on eab_link).
+- **The partition's own testbench** (`tb/link/`), now the eab_link level's
+  bench, with the clear's cycle counts stated in the link document
+  (Kalamazoo-EAB link partition, section Clear timing). At eab_link it
+  catches 30 of 30 and 20 of 20 drawn mutants, with 100% line and branch
+  coverage.
+- **A slew ECO stage** (5_6_slew_eco) after the top's timing ECO, for nets
+  that the router detoured in the full north strip.
+
+Its figures were made on one build, started empty in a fresh clone with
+the locked limits beside it, at the pinned thread counts (run record Spare
+cells at both levels):
+
+1. The run started at 0c196ae (the spare stage) and built both levels to
+   GDS. The clone was moved to d80864c (the partition's testbench, the ECO
+   stage, documents; no script or setting of a build stage changed) while
+   the top's ECO passes ran, before any sign-off run. This first pass of
+   `make signoff` took 3 h 8 min. It ended with eab_link SIGNOFF PASS (27
+   checks) and eab_top SIGNOFF FAIL on electrical (12 data pins over the
+   slew limit, 0.872 ns) and clocks (6 clock pins at 89.0 ps), and the own
+   flat timing missed setup (-17.3 ps) and skew (145.8 ps).
+2. At 87a2a85, which adds stage 5_6_slew_eco, make built that stage alone
+   on the same build. At d9c0e92, which lists the clock-pin slew as
+   pending, `make signoff` ran only the stages after it (6_final and the
+   GDS), both sign-off runs with `--record` and the own scripts:
+   eab_link SIGNOFF PASS (27 checks), eab_top SIGNOFF OPEN with only the pending clock-pin slew, the data slew fixed (worst 0.314 ns), and the own scripts passing but flat timing, which missed setup (-17.2 ps) and skew (145.8 ps). The commits after d9c0e92 change only documents and run
+   records.
+
+| Run | Verdict |
+|---|---|
+| `signoff run signoff/eab_link.toml` | SIGNOFF PASS, 27 checks pass |
+| `signoff run signoff/eab_top.toml` | SIGNOFF OPEN, 28 checks pass, clocks open (clock-pin slew, pending) |
+| `make checks` | scan flush, reset checks and targets pass at both levels; flat timing of the partition passes; flat timing of the block misses setup (-17.2 ps at SS, rx data into partition 0) and skew (145.8 ps), both pending |
+
+The partition's main figures moved from release 1.2 as the run record
+explains: its worst setup at SS fell from +69.9 to +34.9 ps on the same
+elastic read path, where the clk_core tree, with twelve spare flops more,
+was built with one more level, and its power figure now comes from the
+partition's own workload. `--release`, `make handoff` and `make handoff-test` were not run
+on the candidate, since it is not signed off. The integration notes and
+the trunk tables still give release 1.2's figures.
 
 ## Release 1.2
 
@@ -207,8 +259,11 @@ through placement on the placed partition's views with the same checks, and
 | `make trunk-tables` | `doc/trunk_tables.rst` from the top's final database |
 | `make handoff` | the hand-off views of both levels in `build/handoff/` |
 | `make handoff-lib-check`, `make handoff-test` | the top's AXI Liberty arcs timed in a parent against the routed top, and the hand-off steps on their bad inputs |
+| `make metal-eco LEVEL=eab_link ECO_CHANGE=file` | a metal-only change on a copy of the partition's final database; `make metal-eco-frozen` and `make metal-eco-signoff` accept it |
+| `make link-spare-image`, `make top-spare-image`, `make link-final-image`, `make top-final-image` | the spare maps and layout pictures in `runs/` |
 
 The documents are in `doc/`: the specification, the interface (ports,
 formats, registers), the integration notes, the design review, the
 partition, datapath and control designs, the floorplan, the clock trunk,
-the flow, the protocol models and the verification plan.
+the flow, the metal-only changes (spare cells and the ECO procedure), the
+protocol models and the verification plan.
