@@ -23,11 +23,11 @@ the partition's own (section Release 1.3 candidate). It is not signed off:
 - eab_top misses the clock-pin slew at TT (89.0 ps on one leaf, limit
   60 ps), which stands in `signoff/pending` with its cause.
 - The own flat timing of the whole block misses setup on the rx data inputs
-  of partition 0 (-17.3 ps at SS) and the block-wide clk_core skew
+  of partition 0 (-17.2 ps at SS) and the block-wide clk_core skew
   (145.8 ps at SS, limit 100 ps), both in `signoff/pending`.
 
-The release 1.3 candidate's figures come from one `make signoff` on an
-empty `build/`, started at commit 0c196ae and carried on at later commits
+The release 1.3 candidate's figures come from one build that started empty
+at commit 0c196ae and was carried on at later commits by `make signoff`,
 as section Release 1.3 candidate describes. The partition's testbench
 catches all 50 mutants of its draw, mutant 92 (the write side's clear
 acknowledge one rx cycle early) and 107 among them. The top's mutant 19, a
