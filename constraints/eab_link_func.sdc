@@ -36,13 +36,35 @@ set_load 4 [all_outputs]
 source /opt/signoff/sdc.tcl
 
 # Plane link
-# The PCS launches rx_data against rx_clk at the top's port, and the top
-# takes the clock straight to the rx_clk pin while each data bit passes an
-# input buffer (routed top: 2.3 ps of clock wire, 24 to 28 ps of data path
-# at SS). The budget therefore counts from the rx_clk pin, not from the rx
-# registers, and the partition pads its own inputs for hold.
-set_input_delay -clock rx_clk -max 510 [get_ports rx_data*]
-set_input_delay -clock rx_clk -min 0 [get_ports rx_data*]
+# The PCS launches rx_data 480 ps after rx_clk, and the top takes the clock
+# straight to the rx_clk pin while each data bit passes an input buffer
+# (routed top: 2.3 ps of clock wire, 24 to 28 ps of data path at SS), so
+# 510 ps stands here. The top's budget counts from the mean clock arrival
+# at the rx registers, which are all in this partition, and the two levels
+# read it apart:
+# - The top's sign-off sees the partition as a macro and finds no rx
+#   register, so it counts from the rx_clk port. The earliest data then
+#   comes with the pin's edge, and the partition pads its own inputs for
+#   hold: the minimum counts from the pin.
+# - The block's flat timing finds the registers here, so the latest data
+#   comes 480 ps after their clock. The maximum therefore counts from the
+#   late clock arrival at the register nearest the mean, the pin that
+#   at_mean_arrival names, which is 0 before the tree is built. Counted
+#   from the pin, the padding for hold left the flat block 17.2 ps short.
+# OpenSTA keeps one reference pin for a port's input delay, so the latency
+# is read as a number. It holds the parasitics known when it is read: the
+# flow calls the procedure again once it has estimated them.
+proc ::rx_data_budget {} {
+    set arrival [at_mean_arrival rx_clk]
+    set latency 0.0
+    if {[llength $arrival] == 4} {
+        set latency [get_property [lindex $arrival 3] arrival_max_rise]
+    }
+    set_input_delay -clock rx_clk -max [expr {510 + $latency}] [get_ports rx_data*]
+    set_input_delay -clock rx_clk -min 0 [get_ports rx_data*]
+    return $latency
+}
+::rx_data_budget
 set rx_arrival [at_mean_arrival rx_clk]
 set_input_delay {*}$rx_arrival -max 482 [get_ports {scan_in[0]}]
 set_input_delay {*}$rx_arrival -min 0 [get_ports {scan_in[0]}]

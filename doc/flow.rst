@@ -440,13 +440,17 @@ top level spends between its own register or port and the partition pin.
 ==================  =============  ==========================================================
 Port                Budget         Derivation
 ==================  =============  ==========================================================
-rx_data[127:0]      input 0 to     counted from the rx_clk pin, not the registers, because
-                    510            the PCS launches against rx_clk at the top's port and the
-                                   top takes the clock straight to the pin (2.3 ps of wire)
-                                   while each data bit passes an input buffer (24 to 28 ps at
-                                   SS on the first routed top). 480 ps at the port plus that
-                                   path gives 510. The partition pads its own inputs for hold
-                                   (2,162 buffers) and keeps 1,204.7 - 510 - 36 = 658.7 ps.
+rx_data[127:0]      input 0 to     the top takes rx_clk straight to the pin (2.3 ps of wire)
+                    510 + L        while each data bit passes an input buffer (24 to 28 ps at
+                                   SS on the first routed top): 480 ps at the port plus that
+                                   path gives 510. The minimum counts from the rx_clk pin, as
+                                   the top's sign-off, which sees no rx register, counts it,
+                                   so the partition pads its own inputs for hold (2,162
+                                   buffers in release 1.2). The maximum counts from L, the
+                                   late clock arrival at the rx register nearest the mean, as
+                                   the block's flat timing counts the top's budget from those
+                                   registers. The partition keeps 1,204.7 - 510 - 36 =
+                                   658.7 ps after its registers' clock.
 core_rst_n          input 400      launched by the top's flop in the clock cluster: about
                                    60 ps clock to output, up to 130 um of buffered wire
                                    (about 150 ps) and up to 100 ps of skew between the
@@ -469,7 +473,14 @@ every port, shift   40%            4,000 ps in and out on scan_clk, as at the to
 ==================  =============  ==========================================================
 
 The minimum delays are 0, which is no easier than the top level's. The
-rx_data entry is judged against the pin (``against = "pin"``). The same
+rx_data entry is judged against the pin (``against = "pin"``). OpenSTA
+keeps one reference pin for a port's input delay, so the SDC reads L as a
+number in ``rx_data_budget``. The number holds the parasitics known when the
+SDC is read, so the flow calls the procedure again once a stage has
+estimated them (``latency_budgets`` in ``flow/eab_link/settings.tcl``), and
+the final report once it has read the SPEF. Counted from the pin, the
+padding for hold left the release 1.3 candidate's flat timing 17.2 ps
+short at SS, on rx0_data[48]. The same
 figures are held by ``signoff/eab_link.toml`` under ``[[timing.port]]``.
 
 Crossings

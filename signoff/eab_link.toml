@@ -22,7 +22,9 @@ driver = "BUFx4_ASAP7_75t_R"
 load_ff = 4.0
 
 # plane link: 480 ps at the top's port plus its input buffer and wire,
-# counted from the rx_clk pin, which the top reaches without a buffer
+# counted from the rx_clk pin, which the top reaches without a buffer. The
+# SDC's maximum adds the rx registers' clock latency to that, as the
+# block's flat timing counts the top's budget from them.
 [[timing.port]]
 name = ["rx_data*"]
 modes = ["func"]

@@ -11,6 +11,9 @@ if {![info exists dont_use_cells]} {
 if {![info exists slack_targets]} {
     set slack_targets {}
 }
+if {![info exists latency_budgets]} {
+    set latency_budgets {}
+}
 
 proc read_libraries {} {
     source $::env(PLATFORM_DIR)/liberty_suppressions.tcl
@@ -53,6 +56,15 @@ proc open_stage {{clocks ideal} {sdc ""}} {
     if {$clocks eq "propagated"} {
         set_wire_rc -clock -layer $::clock_wire_layer
         set_propagated_clock [all_clocks]
+        # A budget that the functional SDC counts from a clock latency
+        # read as a number holds the parasitics known when the SDC was
+        # read, which are none here: each is set again on estimated wires.
+        if {$sdc eq $::func_sdc && [llength $::latency_budgets]} {
+            estimate_parasitics -placement
+            foreach budget $::latency_budgets {
+                puts [format "open_stage: %s at %.1f ps of clock latency" $budget [$budget]]
+            }
+        }
     }
 }
 

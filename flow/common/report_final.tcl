@@ -11,6 +11,14 @@ foreach corner {slow fast} {
 }
 set_propagated_clock [all_clocks]
 
+# Budgets that the SDC counts from a clock latency read as a number were
+# set before the parasitics: set them again on the extracted wires.
+if {$mode eq "func"} {
+    foreach budget $::latency_budgets {
+        puts [format "final: %s at %.1f ps of clock latency" $budget [$budget]]
+    }
+}
+
 set summary [open [report_file final_summary_$mode.txt] w]
 
 # Report slack per corner and clock

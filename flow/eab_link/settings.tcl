@@ -91,6 +91,10 @@ set clock_root_buffer BUFx12_ASAP7_75t_L
 # together, so functional timing, counted from clk_core's own mean, stays.
 set root_delays {clk_core {BUFx4_ASAP7_75t_L 4}}
 
+# The SDC's procedure that counts the rx_data budget from the rx clock's
+# latency, called again once the stage has estimated parasitics
+set latency_budgets {::rx_data_budget}
+
 # Timing repair, in ps
 set setup_slack_margin 20
 set hold_slack_margin 15
