@@ -114,7 +114,18 @@ region's aim gets delay buffers ahead of its driver, one for each 16 ps,
 since the tree builder leaves parts of a region up to 40 ps apart.
 
 Registers west of the banks in the north strip, down to the partitions'
-top edge, are on the north tap. The deskew logic of planes 0 and 3 has
+top edge, are on the north tap. The channel between the partitions and
+the west bank column holds the planes' lock synchronizers and valid flags,
+beside each partition's lnk pins, and some event flags, 15 registers in a
+column 5 um wide and up to 180 um long. On the free tap's tree, whose
+leaves stand east of that bank column, plane 3's valid flag hung on a
+plane 2 leaf 66 um away (89.0 ps of clock slew at TT in the release 1.3
+candidate, and the block's latest clk_core arrival). The channel has a tap
+of its own, ``clk_channel_tap`` (BUFx12f), and no tree: its registers are
+grouped by the partition they stand beside, and each group gets one BUFx8
+leaf, ``clk_channel_leafN``, at the group's mean position. On a trial, the
+tree builder gave the channel two leaves of 77 um each instead (78 ps of
+clock slew at SS on the placement estimate). The deskew logic of planes 0 and 3 has
 registers beside its partition's output pins, west of the banks, in the
 north and south strips. Their gates drive two roots each,
 ``clk_deskewN_edge_root`` (BUFx12f) for those registers and

@@ -14,6 +14,9 @@ set tap_buffer BUFx6f_ASAP7_75t_L
 # at the end of the balance delays, the south tap's wire came out 48 ps
 # apart on global routes of two runs with one estimate.
 set far_tap_buffer BUFx12f_ASAP7_75t_L
+# The leaves of the channel between the partitions and the banks, which
+# get no tree
+set channel_leaf_buffer BUFx8_ASAP7_75t_L
 set delay_buffer BUFx4_ASAP7_75t_L
 set trunk_rule {M6 0.032 0.064 M7 0.064 0.064}
 

@@ -32,6 +32,9 @@ proc clock_regions {} {
         south [tap_net clk_south_tap*] \
         north [tap_net clk_north_tap*] \
         merge [pin_net u_clocks.u_gate_merge.u_icg GCLK]]
+    if {[llength [get_cells -quiet clk_channel_tap*]]} {
+        dict set regions channel [tap_net clk_channel_tap*]
+    }
     foreach plane {0 1 2 3} {
         if {[llength [get_cells -quiet clk_deskew${plane}_bank_root*]]} {
             dict set regions deskew$plane [tap_net clk_deskew${plane}_bank_root*]

@@ -23,12 +23,17 @@ foreach inst [$block getInsts] {
 puts "clock_tree: $srams SRAM clock pins taken off their nets"
 
 # Build the leaf trees
-# Only the listed nets get a tree. The trunk, the taps and the partition
-# branches are built already, and the rx clocks have their trees inside
-# the partitions.
+# Only the listed nets get a tree. The trunk, the taps, the channel's
+# leaves and the partition branches are built already, and the rx clocks
+# have their trees inside the partitions.
 set_wire_rc -clock -layer $clock_wire_layer
 repair_clock_inverters
-set tree_nets [concat [lmap net [dict values $regions] {$net getName}] [$cfg_net getName]]
+set tree_nets [$cfg_net getName]
+dict for {region net} $regions {
+    if {$region ne "channel"} {
+        lappend tree_nets [$net getName]
+    }
+}
 puts "clock_tree: trees on $tree_nets"
 clock_tree_synthesis -clk_nets $tree_nets -sink_clustering_enable -repair_clock_nets \
     -buf_list $clock_buffers -root_buf $clock_root_buffer

@@ -115,9 +115,16 @@ set north_edge [expr {$plane0_north / double($dbu)}]
 set link_east [expr {[[[find_inst u_link0] getBBox] xMax] / double($dbu)}]
 set link_north [expr {[[[find_inst u_link0] getBBox] yMax] / double($dbu)}]
 set link_south [expr {[[[find_inst u_link3] getBBox] yMin] / double($dbu)}]
+set bank_west 1e9
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq "fakeram7_128x64" && [$inst getOrient] eq "MY"} {
+        set bank_west [expr {min($bank_west, [[$inst getBBox] xMin] / double($dbu))}]
+    }
+}
 set free_loads {}
 set west_loads {}
 set south_loads {}
+set channel_loads {}
 set north_loads {}
 set divider_loads {}
 set enable_loads {link {} deskew {} merge {}}
@@ -139,6 +146,8 @@ foreach term [$cluster getITerms] {
         } else {
             lappend west_loads $pin
         }
+    } elseif {[um [lindex [$inst getLocation] 0]] < $bank_west} {
+        lappend channel_loads $pin
     } else {
         lappend free_loads $pin
     }
@@ -155,16 +164,65 @@ puts "clock_trunk: [$buffer getName] drives [llength $free_loads] ungated clock 
 # its own at the west end of the cluster gap, and so a tree and a delay of
 # its own. One tap for both left a leaf across the south strip at 86 ps of
 # slew.
-set west_x 1e9
-foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getName] eq "fakeram7_128x64" && [$inst getOrient] eq "MY"} {
-        set west_x [expr {min($west_x, [[$inst getBBox] xMin] / double($dbu) + 1.0)}]
-    }
-}
+set west_x [expr {$bank_west + 1.0}]
+# The channel between the partitions and the west bank column holds the
+# planes' lock synchronizers and valid flags beside each partition's lnk
+# pins, and some event flags. In the free tap's tree, whose leaves stand
+# east of that bank column, plane 3's valid flag hung on a plane 2 leaf
+# 66 um away, with 89 ps of clock slew at TT, and that leaf was the block's
+# latest clk_core arrival. The channel's registers get a tap of their own
+# there too.
 foreach {name loads y} [list clk_west_tap $west_loads [expr {$cluster_y - 1.89}] \
-    clk_south_tap $south_loads [expr {$cluster_y - 2.43}]] {
+    clk_south_tap $south_loads [expr {$cluster_y - 2.43}] \
+    clk_channel_tap $channel_loads [expr {$cluster_y - 2.97}]] {
+    if {![llength $loads]} {
+        puts "clock_trunk: no ungated clock pin for $name"
+        continue
+    }
     set buffer [add_buffer $far_tap_buffer [$cluster getName] $west_x $y $name -load_pins $loads]
-    puts "clock_trunk: [$buffer getName] drives [llength $loads] ungated clock pins behind the partitions"
+    puts "clock_trunk: [$buffer getName] drives [llength $loads] ungated clock pins west of the banks"
+}
+
+# Give the channel one leaf beside each partition
+# The channel's registers stand in a column 5 um wide and up to 180 um
+# long. The tree builder gave them two leaves, each reaching 77 um (78 ps
+# of clock slew at SS on the placement estimate), so the channel gets no
+# tree: its registers are grouped by the partition they stand beside, and
+# each group gets a leaf buffer at its mean position on the channel tap's
+# net.
+if {[llength $channel_loads]} {
+    set channel_tap [output_net [find_inst [get_full_name [lindex [get_cells clk_channel_tap*] 0]]]]
+    set groups [dict create]
+    foreach pin $channel_loads {
+        set inst [find_inst [regsub {/[^/]+$} $pin ""]]
+        set y [um [lindex [$inst getLocation] 1]]
+        set nearest 0
+        set best 1e9
+        foreach plane {0 1 2 3} {
+            set box [[find_inst u_link$plane] getBBox]
+            set middle [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+            if {abs($y - $middle) < $best} {
+                set best [expr {abs($y - $middle)}]
+                set nearest $plane
+            }
+        }
+        dict lappend groups $nearest $pin
+    }
+    dict for {plane pins} $groups {
+        set sum_x 0.0
+        set sum_y 0.0
+        foreach pin $pins {
+            lassign [[find_inst [regsub {/[^/]+$} $pin ""]] getLocation] x y
+            set sum_x [expr {$sum_x + [um $x]}]
+            set sum_y [expr {$sum_y + [um $y]}]
+        }
+        set x [expr {$sum_x / [llength $pins]}]
+        set y [expr {$sum_y / [llength $pins]}]
+        set buffer [add_buffer $channel_leaf_buffer [$channel_tap getName] $x $y clk_channel_leaf${plane}_ \
+            -load_pins $pins]
+        puts [format "clock_trunk: %s at %.2f %.2f drives %d channel clock pins beside u_link%d" \
+            [$buffer getName] $x $y [llength $pins] $plane]
+    }
 }
 set root_x [expr {[$root_box xMax] / double($dbu) + 4.0}]
 set root_y [expr {[$root_box yMin] / double($dbu) - 1.08}]

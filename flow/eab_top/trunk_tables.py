@@ -11,7 +11,7 @@ MODES = ["func", "shift"]
 PLANES = ["u_link0", "u_link1", "u_link2", "u_link3"]
 GATES = ["u_gate_link0", "u_gate_link1", "u_gate_link2", "u_gate_link3", "u_gate_deskew0",
          "u_gate_deskew1", "u_gate_deskew2", "u_gate_deskew3", "u_gate_merge"]
-TAPS = ["clk_free_tap", "clk_west_tap", "clk_south_tap", "clk_north_tap", "clk_divider_tap",
+TAPS = ["clk_free_tap", "clk_west_tap", "clk_south_tap", "clk_channel_tap", "clk_north_tap", "clk_divider_tap",
         "clk_enable_link_tap", "clk_enable_deskew_tap", "clk_enable_merge_tap"]
 REGIONS = GATES[4:] + TAPS
 SCAN_PINS = ["u_clocks.u_core_mux.u_mux/B1", "u_clocks.u_cfg_mux.u_mux/B1"] + [
