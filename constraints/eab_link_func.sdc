@@ -53,15 +53,17 @@ source /opt/signoff/sdc.tcl
 #   from the pin, the padding for hold left the flat block 17.2 ps short.
 # OpenSTA keeps one reference pin for a port's input delay, so the latency
 # is read as a number. It holds the parasitics known when it is read: the
-# flow calls the procedure again once it has estimated them.
-proc ::rx_data_budget {} {
+# flow calls the procedure again once it has estimated them. The flow may
+# also time the minimum later than this file does (min_offset, in ps), as
+# its own margin for the placement of its hold buffers; sign-off reads 0.
+proc ::rx_data_budget {{min_offset 0}} {
     set arrival [at_mean_arrival rx_clk]
     set latency 0.0
     if {[llength $arrival] == 4} {
         set latency [get_property [lindex $arrival 3] arrival_max_rise]
     }
     set_input_delay -clock rx_clk -max [expr {510 + $latency}] [get_ports rx_data*]
-    set_input_delay -clock rx_clk -min 0 [get_ports rx_data*]
+    set_input_delay -clock rx_clk -min $min_offset [get_ports rx_data*]
     return $latency
 }
 ::rx_data_budget

@@ -62,7 +62,7 @@ proc open_stage {{clocks ideal} {sdc ""}} {
         if {$sdc eq $::func_sdc && [llength $::latency_budgets]} {
             estimate_parasitics -placement
             foreach budget $::latency_budgets {
-                puts [format "open_stage: %s at %.1f ps of clock latency" $budget [$budget]]
+                puts [format "open_stage: %s at %.1f ps of clock latency" $budget [{*}$budget]]
             }
         }
     }

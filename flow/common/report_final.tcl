@@ -12,10 +12,12 @@ foreach corner {slow fast} {
 set_propagated_clock [all_clocks]
 
 # Budgets that the SDC counts from a clock latency read as a number were
-# set before the parasitics: set them again on the extracted wires.
+# set before the parasitics: set them again on the extracted wires, as
+# sign-off reads them, without the flow's own offsets.
 if {$mode eq "func"} {
     foreach budget $::latency_budgets {
-        puts [format "final: %s at %.1f ps of clock latency" $budget [$budget]]
+        set command [lindex $budget 0]
+        puts [format "final: %s at %.1f ps of clock latency" $command [$command]]
     }
 }
 

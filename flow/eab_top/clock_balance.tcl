@@ -233,9 +233,37 @@ dict for {region root} $regions {
 # three quarters of a delay step before the region's aim gets as many
 # delay buffers ahead of its driver as the gap holds steps. Late leaves
 # stay as they are.
-set trim_step 16.0
+# The step is the delay of the delay buffers placed so far, measured on
+# this estimate. A fixed step of 16 ps, against about 27 ps that a BUFx4
+# takes at SS, gave a leaf 32 ps early two buffers and left it 22 ps late.
+# The tree builder also hangs a register now and then on a net that drives
+# further buffers. Delaying that net's driver delayed its whole subtree:
+# in the release 1.3 candidate two trim buffers for one register on a
+# deskew 3 branch put 13 leaves 50 ps after the rest. On such a net only
+# the registers are delayed, by buffers on their own pins.
+proc delay_step {} {
+    set sum 0.0
+    set count 0
+    foreach inst [get_cells -quiet clk_*_delay*] {
+        set name [get_full_name $inst]
+        set in [get_property [get_pins $name/A] arrival_max_rise]
+        set out [get_property [get_pins $name/Y] arrival_max_rise]
+        if {$in ne "" && $out ne ""} {
+            set sum [expr {$sum + $out - $in}]
+            incr count
+        }
+    }
+    if {$count == 0} {
+        error "clock_balance: no delay buffer to measure the trim step on"
+    }
+    return [expr {$sum / $count}]
+}
+
+set trim_step [delay_step]
+puts [format "clock_balance: trim step %.1f ps" $trim_step]
 set trimmed 0
 set trimmed_leaves 0
+set trimmed_pins 0
 dict for {region root} $regions {
     set region_target [expr {$target - [routed_offset $region]}]
     set leaves {}
@@ -254,8 +282,30 @@ dict for {region root} $regions {
         }
     }
     foreach {leaf steps} $leaves {
-        set driver [driver_inst $leaf]
-        for {set step 0} {$step < $steps} {incr step} {
+        set registers {}
+        set branches 0
+        foreach term [$leaf getITerms] {
+            if {[$term isOutputSignal]} continue
+            if {[is_register_clock $term]} {
+                lappend registers [[$term getInst] getName]/CLK
+            } elseif {[string match BUF* [[[$term getInst] getMaster] getName]]} {
+                incr branches
+            }
+        }
+        if {$branches} {
+            set box [[find_inst [file dirname [lindex $registers 0]]] getBBox]
+            set buffer [insert_buffer -buffer_cell $::delay_buffer -net [$leaf getName] -load_pins $registers \
+                -location [list [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu) - 0.27}]] \
+                -buffer_name clk_${region}_trim -net_name clk_${region}_trim_net]
+            set driver [find_inst [get_full_name $buffer]]
+            incr trimmed
+            incr trimmed_pins [llength $registers]
+            set first 1
+        } else {
+            set driver [driver_inst $leaf]
+            set first 0
+        }
+        for {set step $first} {$step < $steps} {incr step} {
             delay_ahead $driver clk_${region}_trim
             incr trimmed
         }
@@ -263,7 +313,7 @@ dict for {region root} $regions {
     }
 }
 estimate_parasitics -placement
-puts "clock_balance: $trimmed trim buffers on $trimmed_leaves early leaves"
+puts "clock_balance: $trimmed trim buffers on $trimmed_leaves early leaves, $trimmed_pins registers of them on branch nets"
 dict for {region root} $regions {
     puts [format "clock_balance: %s leaves at %.1f ps after the trim" $region [mean_leaf_arrival $root]]
 }
