@@ -478,7 +478,14 @@ keeps one reference pin for a port's input delay, so the SDC reads L as a
 number in ``rx_data_budget``. The number holds the parasitics known when the
 SDC is read, so the flow calls the procedure again once a stage has
 estimated them (``latency_budgets`` in ``flow/eab_link/settings.tcl``), and
-the final report once it has read the SPEF. Counted from the pin, the
+the final report once it has read the SPEF. The flow also times the
+rx_data minimum 20 ps later than sign-off: the hold repair stacks its
+buffers at one spot, legalization spreads them along the wire, and every
+routed rx_data path of the release 1.3 candidate had at least 16.6 ps of
+hold slack beyond the repair's 15 ps margin at FF, at about 4 ps of SS
+delay for each. A trial at 12 ps left 19.5 ps of routed hold at FF, and
+1.9 ps of setup at SS on one chain whose buffers legalization had spread
+over 15 um. Counted from the pin, the
 padding for hold left the release 1.3 candidate's flat timing 17.2 ps
 short at SS, on rx0_data[48]. The same
 figures are held by ``signoff/eab_link.toml`` under ``[[timing.port]]``.

@@ -104,14 +104,26 @@ round the partitions, 30 to 50 ps later than the rest, and the partition
 flops about 12 ps earlier. Each group is therefore aimed off the target by
 its routed offset (``routed_offset`` in
 ``flow/eab_top/backend_settings.tcl``): +42 ps for the north and south taps
-and -10 ps for the partition flops, the means measured on the global routes
-of release 1.0 and of two trial runs. Where a tap or root buffer drives a
+and for plane 0's edge registers, whose root reaches them in the north
+strip, and -10 ps for the partition flops, the means measured on the global routes
+of release 1.0 and of two trial runs (for plane 0's edge registers, on the
+global routes of a release 1.3 trial). Where a tap or root buffer drives a
 region, its delay buffers stand ahead of it, so that the buffer drives the
 wire to the tree, and the taps and roots whose trees hang 100 um or more
 away (west, south and the deskew edge roots) are BUFx12f. After the
-regions, every leaf whose registers come more than 12 ps before its
-region's aim gets delay buffers ahead of its driver, one for each 16 ps,
-since the tree builder leaves parts of a region up to 40 ps apart.
+regions, every leaf whose registers come more than half a
+step before its region's aim gets delay buffers ahead of its driver, as
+many as the gap holds steps, since the tree builder leaves parts of a
+region up to 40 ps apart. The step is the mean delay of the delay buffers
+placed so far, measured on the same estimate (26.8 ps at SS on the trial
+of release 1.3). The tree builder also hangs registers on nets that drive
+further buffers. On such a net only the registers are delayed, by a buffer
+on their own clock pins (137 registers on early branch nets of the trial were
+trimmed so), since a delay
+ahead of the net's driver delays its whole subtree: in the release 1.3
+candidate, which still trimmed by a fixed 16 ps and delayed such drivers,
+two trim buffers for one register on a deskew 3 branch net put 13 leaves
+about 50 ps after the rest of the region.
 
 Registers west of the banks in the north strip, down to the partitions'
 top edge, are on the north tap. The channel between the partitions and

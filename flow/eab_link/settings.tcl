@@ -93,14 +93,16 @@ set root_delays {clk_core {BUFx4_ASAP7_75t_L 4}}
 
 # The SDC's procedure that counts the rx_data budget from the rx clock's
 # latency, called again once a stage has estimated parasitics.
-# The flow times the rx_data minimum 12 ps later than sign-off does. The
+# The flow times the rx_data minimum 20 ps later than sign-off does. The
 # hold repair stacks its buffers at one spot, and legalization spreads
 # them along the wire: in the release 1.3 candidate every routed rx_data
 # path had at least 31.6 ps of hold slack at FF against the repair's 15 ps
 # margin. Each ps of that padding costs about 4 ps at SS, where a trial
 # build's final report gave the same paths 0.1 ps of setup slack against
-# the maximum counted from the rx registers.
-set latency_budgets {{::rx_data_budget 12}}
+# the maximum counted from the rx registers. At 12 ps, the next trial's
+# worst routed rx_data hold at FF was 19.5 ps, and one chain whose buffers
+# legalization had spread over 15 um left its path 1.9 ps of setup slack.
+set latency_budgets {{::rx_data_budget 20}}
 
 # Timing repair, in ps
 set setup_slack_margin 20

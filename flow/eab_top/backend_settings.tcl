@@ -43,7 +43,12 @@ set clock_root_buffer BUFx12_ASAP7_75t_L
 # release 1.0 and of two trial runs of the present trees (north +36, +42
 # and +49 ps, south +38 and +46 ps, partitions -9, -12 and -12 ps). The
 # balance aims each region that much off the target.
-set routed_offset {north 42 south 42 link -10}
+# Plane 0's edge registers, whose root reaches them in the north strip,
+# came out the same way: 536.5 ps (median) on the global routes of the
+# release 1.3 trial against 485.1 ps for plane 3's edge and 485.4 ps for
+# plane 1, 43 ps later than on the estimate relative to those regions. In
+# the routed release 1.3 candidate they were 35 ps after their bank.
+set routed_offset {north 42 south 42 deskew0_edge 42 link -10}
 
 # clk_core insertion inside the routed partition at each corner, in ps,
 # from its pin to its earliest and latest flop

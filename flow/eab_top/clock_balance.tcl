@@ -230,9 +230,9 @@ dict for {region root} $regions {
 # Trim the early leaves
 # The tree builder leaves parts of a region up to 40 ps apart, since it
 # balances each H-tree coarsely. A leaf whose registers come more than
-# three quarters of a delay step before the region's aim gets as many
-# delay buffers ahead of its driver as the gap holds steps. Late leaves
-# stay as they are.
+# half a delay step before the region's aim gets as many delay buffers
+# ahead of its driver as the gap holds steps, so that it ends within half
+# a step of the aim. Late leaves stay as they are.
 # The step is the delay of the delay buffers placed so far, measured on
 # this estimate. A fixed step of 16 ps, against about 27 ps that a BUFx4
 # takes at SS, gave a leaf 32 ps early two buffers and left it 22 ps late.
@@ -277,7 +277,7 @@ dict for {region root} $regions {
             }
         }
         set steps [expr {round(($region_target - $sum / $count) / $trim_step)}]
-        if {$region_target - $sum / $count > 0.75 * $trim_step} {
+        if {$region_target - $sum / $count > 0.5 * $trim_step} {
             lappend leaves $leaf [expr {max(1, $steps)}]
         }
     }
