@@ -71,7 +71,12 @@ set hold_slack_margin 15
 # between rounds of iterations. At the top the last overflow sits on the
 # partition branches, and 15 iterations a round reached none where 50 had
 # not after three rounds.
-set global_route_adjustment 0.25
+# At 0.25 the release 1.3 run's first route reached no overflow only after
+# 15 extra iterations and with the rule taken off 14 trunk and delay nets,
+# and the incremental route inside the repair stopped ("[ERROR GRT-0232]
+# Routing congestion too high", after "[WARNING GRT-0704] Try reduce the
+# layer adjustment from 25% to 22%"). The top takes the router's figure.
+set global_route_adjustment 0.22
 set global_route_iterations 15
 
 # In release 1.0 the ECO found 31 pins over the slew limit at SS on the
