@@ -53,3 +53,10 @@ eab_top,global_route,top_grt_spares_0c196ae,0c196ae,-131.0,,,,-21.8,0,,,,
 eab_top,global_route,top_grt_fewer_north_spares_stopped,2be3bc5,-19.8,,,,-10.1,,,,,
 eab_top,final,top_spares_0c196ae,0c196ae,10.0,0,,,8.9,0,7222.5,44830,57.3,0
 eab_top,final,top_slew_eco_d9c0e92,d9c0e92,10.0,0,,,9.2,0,7225.0,44839,57.3,0
+eab_link,final,link_rx_budget_8b1ed0f,8b1ed0f,34.9,0,0.1,0,13.4,0,,,,
+eab_link,final,link_rx_min12_6520270,6520270,38.7,0,1.9,0,10.1,0,,,,
+eab_link,final,link_release13_c2_14194c0,14194c0,32.2,0,89.8,0,8.6,0,2415.1,15769,67.5,0
+eab_top,global_route,top_grt_trial_6520270,6520270,-19.7,,,,9.1,0,,,,
+eab_top,global_route,top_grt_adj25_14194c0_stopped,14194c0,-82.1,,,,-26.9,,,,,
+eab_top,global_route,top_grt_adj22_3e8640b,3e8640b,-27.6,,,,17.2,0,,,,
+eab_top,final,top_release13_c2_3e8640b,3e8640b,-2.5,-6.0,,,8.3,0,,,,0

@@ -16,29 +16,36 @@ top level (eab_top) with 17 SRAM macros.
 Release 1.2 (commit cf14b66) is the last release signed off at both
 levels (section Release 1.2). Release 1.3 adds spare cells to the base
 layers of both levels, a scripted metal-only ECO stage, and a testbench of
-the partition's own (section Release 1.3 candidate). It is not signed off:
+the partition's own. Its second candidate (commit 3e8640b, section
+Release 1.3 candidate 2) closes the three misses of the first (section
+Release 1.3 candidate) and is not signed off:
 
-- eab_link gives SIGNOFF PASS (27 checks) with the spares and its own
-  testbench, and every own script passes at the partition.
-- eab_top misses the clock-pin slew at TT (89.0 ps on one leaf, limit
-  60 ps), which stands in `signoff/pending` with its cause.
-- The own flat timing of the whole block misses setup on the rx data inputs
-  of partition 0 (-17.2 ps at SS) and the block-wide clk_core skew
-  (145.8 ps at SS, limit 100 ps), both in `signoff/pending`.
+- eab_link gives SIGNOFF PASS (27 checks), and with `--release` SIGNOFF
+  PASS (28 checks), with the spares and its own testbench.
+- eab_top misses setup at SS by 2.5 ps on three egress data registers
+  (u_egress.credits[4] to u_egress.data_register[17], [4] and [16]),
+  listed in `signoff/pending` with its cause. @@TOPCHECKS@@
+- The own flat timing of the whole block meets the block-wide clk_core
+  skew (99.8 ps at SS, limit 100 ps) and the rx data inputs, and misses
+  setup on the same egress paths (-2.5 ps) and shift hold at FF by less
+  than 0.05 ps (0.0 ps printed), in `signoff/pending`.
+- The candidate's build was not one `make signoff` at one commit: the top's
+  back end was rebuilt at 3e8640b on a build started at 14194c0 (section
+  Release 1.3 candidate 2). `signoff run --release` at the top, `make
+  handoff` and `make handoff-test` were not run.
 
-The release 1.3 candidate's figures come from one build that started empty
-at commit 0c196ae and was carried on at later commits by `make signoff`,
-as section Release 1.3 candidate describes. The partition's testbench
-catches all 50 mutants of its draw, mutant 92 (the write side's clear
-acknowledge one rx cycle early) and 107 among them. The top's mutant 19, a
-partition's scan_clk pin held low, is still caught only by the scan flush
-on the faulted netlist, not by the testbench (Kalamazoo-EAB verification
-plan, Surviving mutants).
+The partition's testbench catches all 50 mutants of its draw, mutant 92
+(the write side's clear acknowledge one rx cycle early) and 107 among them.
+The top's mutant 19, a partition's scan_clk pin held low, is still caught
+only by the scan flush on the faulted netlist, not by the testbench
+(Kalamazoo-EAB verification plan, Surviving mutants).
 
 ## Targets
 
-Release 1.3 candidate figures are from its `make signoff` (section Release
-1.3 candidate), release 1.2's from its own (section Release 1.2). Slack is
+Release 1.3 candidate figures are the first candidate's, from its `make
+signoff` (section Release 1.3 candidate); the second candidate's main
+figures are in its own section. Release 1.2's are from its own `make
+signoff` (section Release 1.2). Slack is
 the worst over every path group of the mode; "flat" figures come from the
 own flat timing of both netlists with their SPEF.
 
@@ -80,6 +87,70 @@ own flat timing of both netlists with their SPEF.
 | four-state reset, RTL and netlist | no unknown output | passes at both levels | passes at both levels | own reset check |
 | mutants caught, overall / control, eab_top / eab_link | 85% / 70% | 96.7 / 95.0%, 100 / 100% (partition's own testbench) | 96.7 / 95.0%, 93.3 / 90.0% | sign-off |
 | line / branch coverage, eab_top / eab_link | 90% / 90% | 99.8 / 98.9%, 100 / 100% | 99.8 / 98.9%, 99.2 / 98.7% | sign-off |
+
+## Release 1.3 candidate 2
+
+The second candidate is commit 3e8640b. It keeps the first candidate's
+RTL, spares, testbench and floorplan, and changes how three targets are
+reached (run record Release 1.3: the candidate's three misses):
+
+- **The channel's clocks.** The 15 ungated registers in the channel
+  between the partitions and the west bank column get a tap of their own
+  and one leaf beside each partition (78884cb). In the first candidate
+  the free tap's tree hung them on a leaf 66 um away, at 89.0 ps of clock
+  slew at TT.
+- **The partition's rx_data maximum** counts from the rx registers' late
+  clock arrival, as the block's flat timing counts the top's budget; the
+  minimum still counts from the pin (8b1ed0f). The flow times that
+  minimum 20 ps later than sign-off does, since legalization spreads the
+  hold buffers along the wire (6520270, 14194c0).
+- **The balance stage's trim** counts the measured delay of a delay buffer
+  (26.8 ps at SS, not 16), delays only the registers on a net that drives
+  further buffers (6520270), acts from half a step, and aims plane 0's
+  edge registers 42 ps early for routing (14194c0). In the first
+  candidate a trim on such a net put 13 leaves of plane 3 about 50 ps
+  late.
+- **The top's global-route layer adjustment** is 22% (3e8640b), the
+  router's own figure after the incremental route of the timing repair
+  stopped on congestion (GRT-0232) at 25%.
+
+Its figures come from one build in a fresh clone with an empty `build/`,
+the locked limits beside it, at the pinned thread counts:
+
+1. `make signoff` started at 14194c0 and built the partition to GDS and
+   its views. On that partition, `signoff run --record` gave SIGNOFF PASS
+   (27 checks) and `signoff run --release` SIGNOFF PASS (28 checks), each
+   run alone while the top was built. The top's back end stopped in its
+   global route stage on GRT-0232.
+2. At 3e8640b, which changes only the top's back-end settings, `make
+   top-final` rebuilt the top's back end from its clock trunk stage, since
+   every back-end stage reads those settings; the partition and the top's
+   placement were taken as built. The files that those stages read are
+   the same at both commits, so a clean `make signoff` at 3e8640b would
+   build the same stages; that was argued, not run.
+3. `signoff run signoff/eab_top.toml --record` and the own scripts, each
+   run alone on that build (not through `make signoff`).
+
+| Run | Verdict |
+|---|---|
+| `signoff run signoff/eab_link.toml --record` | SIGNOFF PASS, 27 checks pass |
+| `signoff run signoff/eab_link.toml --release` | SIGNOFF PASS, 28 checks pass |
+| `signoff run signoff/eab_top.toml --record` | @@TOPVERDICT@@ |
+| own scripts | scan flush, both reset checks and flat timing at the partition pass, and its targets once its sign-off report stood where the script reads it; at the block, @@TOPOWN@@ |
+
+Main figures against the first candidate's (run record Release 1.3: the
+candidate's three misses):
+
+| Figure | Candidate 2 | Candidate 1 |
+|---|---|---|
+| eab_link setup, func, SS / hold, func, FF | +32.2 / +8.6 ps | +34.9 / +13.4 ps |
+| eab_link rx_data setup at SS (flow's final report) | +89.8 ps | +0.1 ps against the new maximum (trial) |
+| eab_link power (its workload) | 9.771 mW | 9.857 mW |
+| eab_top setup, func, SS | -2.5 ps (3 endpoints), pending | +10.0 ps |
+| eab_top clock-pin slew at TT | passes (clocks) | 89.0 ps, pending |
+| whole block, flat: setup at SS, shift hold at FF | -2.5 ps, 0.0 ps | -17.2 ps, +4.5 ps |
+| clk_core skew, block-wide, flat (CRPR), SS | 99.8 ps (58.7 ps late spread) | 145.8 ps (105.9 ps) |
+
 
 ## Release 1.3 candidate
 
