@@ -211,12 +211,36 @@ pass read +16.7 ps; the fast-corner hold passes with their routes and the
 slew stage came after it. The shift hold at FF is 0.0 ps from
 s_axi_wdata[10] to u_axi.access_write_data[10].
 
-TOP-SIGNOFF
+The top's sign-off run (``--record``) ended:
+
+.. code-block:: text
+
+   FAIL  slack        35 of 36 items passed
+           fail setup/func/SS: -0.002465 ns (at least 0), u_egress.credits[4]$_SDFFE_PN0P_/QN to
+           u_egress.data_register[17]$_DFFE_PP_/D; 3 of 20085 endpoints miss, by 0.005975 ns in all
+   ERROR power        error run: macro.report: there is no file build/eab_link/signoff/report.json
+   ERROR ir           (the same)
+   FAIL  routing      fail rules/Metal_Spacing/M7: 1 ...: clk_channel_tap_net4658 and
+           clk_link2_branch2_net4676 at 93.240 54.413 um
+   ERROR levels       (the same as power)
+   SIGNOFF FAIL eab_top (not signed off): 24 passed; failed: routing, power, ir, slack, levels
+
+Clocks passed (clock-pin slew 41.5 ps at TT, 89.0 ps in the first
+candidate), as did electrical, drc, lvs, equiv, gatesim and the rest. Hold
+was +8.3 ps at FF in func and +1.8 ps at FF in shift. The partition's
+sign-off had been run with its own output folder while the top was built,
+so the partition's report was not where the top's power, ir and levels
+checks read it; once it was copied there, ``--only levels`` passed.
+The M7 violation lies beside partition 2's clk_core branch, which carries
+the trunk's double-spacing rule, on the wire of the new channel tap; the
+router reported no violation.
 
 The partition's own scripts all passed on this build (scan flush, both
 reset checks, flat timing: setup +32.2 ps, hold +8.6 ps, clk_core skew
 19.0 ps; targets, once the partition's sign-off report stood where the
-script reads it). @@TOPCHECKS@@
+script reads it). At the block, the scan flush (16 chains, 22,117 flops,
+the rx resets toggled) and both reset checks passed, and flat timing
+failed as above.
 
 What was not run: ``signoff run --release`` at the top, ``make handoff``,
 ``make handoff-test`` and ``make trunk-tables``, since the top is not signed
