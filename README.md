@@ -95,8 +95,9 @@ own flat timing of both netlists with their SPEF.
 ## Release 1.3 candidate 2
 
 The second candidate is commit 3e8640b. It keeps the first candidate's
-RTL, spares, testbench and floorplan, and changes how three targets are
-reached (run record Release 1.3: the candidate's three misses):
+RTL, spares, testbench and floorplan. It changes how the three missed
+targets are reached, and one routing setting (run record Release 1.3: the
+candidate's three misses):
 
 - **The channel's clocks.** The 15 ungated registers in the channel
   between the partitions and the west bank column get a tap of their own
