@@ -230,7 +230,13 @@ candidate), as did electrical, drc, lvs, equiv, gatesim and the rest. Hold
 was +8.3 ps at FF in func and +1.8 ps at FF in shift. The partition's
 sign-off had been run with its own output folder while the top was built,
 so the partition's report was not where the top's power, ir and levels
-checks read it; once it was copied there, ``--only levels`` passed.
+checks read it; once it was copied there, ``--only levels`` passed, and
+``--only power,ir`` passed with 180.08 mW and 1.04% of static drop. The
+targets script, which reads the IR figure from the top's own sign-off
+report, then left only that figure open ("static IR drop: not measured");
+every other target of the top was met (clk_core insertion 525.6 ps,
+partition pin spread 7.6 ps at SS, 89.4% of clk_core flops behind a gate,
+SLVT 4.8%, utilization 57.2% with spares, 72.5% of M7 tracks free).
 The M7 violation lies beside partition 2's clk_core branch, which carries
 the trunk's double-spacing rule, on the wire of the new channel tap; the
 router reported no violation.

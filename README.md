@@ -28,7 +28,8 @@ Release 1.3 candidate) and is not signed off:
   violation that signoff's routing check finds beside the new channel clock
   tap (the router reported none), also pending. Its clock-pin slew is now
   41.5 ps at TT (limit 60 ps), and its other checks pass; power, ir and
-  levels could not read the partition's report in that run (below).
+  levels could not read the partition's report in that run and passed
+  when run again with it in place (below).
 - The own flat timing of the whole block meets the block-wide clk_core
   skew (99.8 ps at SS, limit 100 ps) and the rx data inputs, and misses
   setup on the same egress paths (-2.5 ps) and shift hold at FF by less
@@ -141,7 +142,7 @@ the locked limits beside it, at the pinned thread counts:
 | `signoff run signoff/eab_link.toml --record` | SIGNOFF PASS, 27 checks pass |
 | `signoff run signoff/eab_link.toml --release` | SIGNOFF PASS, 28 checks pass |
 | `signoff run signoff/eab_top.toml --record` | SIGNOFF FAIL: 24 checks pass; slack fails (setup -2.5 ps at SS, 3 of 20,085 endpoints) and routing (1 M7 spacing violation), both pending; power, ir and levels end in ERROR, since the partition's sign-off had written its report to its own folder and not to `build/eab_link/signoff/` |
-| `signoff run signoff/eab_top.toml --only levels` (after the report was put there) | levels passes |
+| `signoff run signoff/eab_top.toml --only levels`, then `--only power,ir` (after the report was put there) | levels, power (180.08 mW) and ir (1.04%) pass |
 | own scripts | scan flush, both reset checks and flat timing at the partition pass, and its targets once its sign-off report stood where the script reads it; at the block, scan flush (16 chains, 22,117 flops) and both reset checks pass, flat timing meets the skew (99.8 ps) and misses setup (-2.5 ps) and shift hold at FF (0.0 ps printed, below zero) |
 
 Main figures against the first candidate's (run record Release 1.3: the
