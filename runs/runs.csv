@@ -59,4 +59,4 @@ eab_link,final,link_release13_c2_14194c0,14194c0,32.2,0,89.8,0,8.6,0,2415.1,1576
 eab_top,global_route,top_grt_trial_6520270,6520270,-19.7,,,,9.1,0,,,,
 eab_top,global_route,top_grt_adj25_14194c0_stopped,14194c0,-82.1,,,,-26.9,,,,,
 eab_top,global_route,top_grt_adj22_3e8640b,3e8640b,-27.6,,,,17.2,0,,,,
-eab_top,final,top_release13_c2_3e8640b,3e8640b,-2.5,-6.0,,,8.3,0,,,,0
+eab_top,final,top_release13_c2_3e8640b,3e8640b,-2.5,-6.0,,,1.8,0,7206.7,,,1
