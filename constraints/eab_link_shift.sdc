@@ -2,11 +2,15 @@
 
 # scan_clk
 # In shift the top drives its scan clock into clk_core too, so one clock
-# has both ports as sources. The top feeds scan_clk from the partition's own
-# clk_core branch net, with the two pins side by side, so both arrive
-# within a picosecond of each other. The rx logic gets it through
-# u_rx_clock_mux.
+# has both ports as sources. The rx logic gets it through u_rx_clock_mux.
 create_clock -name scan_clk -period 10000 [get_ports {scan_clk clk_core}]
+# The top feeds the scan_clk pin from the partition's own clk_core branch
+# through its scan clock gate, so the pin lags clk_core by 45 to 53 ps at
+# SS and 22 to 26 ps at FF on the placed top. Give the pin that lag as
+# source latency, with the early figure under the fastest and the late one
+# over the slowest, so that hold on either side of the two pins is never
+# optimistic.
+set_clock_latency -source -early 20 -late 55 [get_ports scan_clk]
 set_clock_uncertainty -setup 300 [get_clocks scan_clk]
 set_clock_uncertainty -hold 8 [get_clocks scan_clk]
 

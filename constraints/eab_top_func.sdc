@@ -118,8 +118,10 @@ set_false_path -hold -from [get_ports rx*_rst_n]
 
 # Lock state
 # lnk_locked leaves each partition from an rx_clk flop and is synchronized
-# on clk_core at the top.
+# on clk_core at the top. Only the four first stages are named, so any
+# other path from rx_clk to clk_core is timed as a synchronous one.
+set lock_stages [get_cells {u_planes.u_plane*.u_lock_sync.stage1*}]
 # Bound the lock state wire to one clk_core period
-set_max_delay 888.9 -ignore_clock_latency -from [get_clocks rx_clk*] -to [get_clocks clk_core]
+set_max_delay 888.9 -ignore_clock_latency -from [get_clocks rx_clk*] -to $lock_stages
 # No hold check across the asynchronous boundary
-set_false_path -hold -from [get_clocks rx_clk*] -to [get_clocks clk_core]
+set_false_path -hold -from [get_clocks rx_clk*] -to $lock_stages

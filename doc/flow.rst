@@ -77,9 +77,8 @@ Database               Script                               Work
 reports                ``flow/common/report_placed.tcl``    timing per clock, size, SLVT share, overflow
 4_1_clock_tree         ``flow/common/clock_tree.tcl``       rx_clk and clk_core trees, clk_core root delay
 4_2_repair_timing      ``flow/common/repair_timing.tcl``    setup at the slow corner, hold at both
-4_3_shift_hold         ``flow/common/shift_hold.tcl``       hold in scan shift at both corners, then the
-                                                            paths between the clock pins with the top's
-                                                            scan_clk lag (``scan_clk_lag``)
+4_3_shift_hold         ``flow/common/shift_hold.tcl``       hold in scan shift at both corners, with the
+                                                            top's scan_clk lag from the shift SDC
 5_1_global_route       ``flow/common/global_route.tcl``     routes, repair on routed parasitics
 5_2_antenna            ``flow/common/antenna.tcl``          antenna check and jumper repair
 5_3_detail_route       ``flow/common/detail_route.tcl``     detailed routing on M2 to M6

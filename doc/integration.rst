@@ -293,9 +293,12 @@ other inputs                    free, timed as tester data
 ==============================  ============================================================
 
 The root mux puts scan_clk on the clk_core trunk, so it reaches the
-partitions through their open regional gates. Each partition takes both
-its clk_core and its scan_clk pin from its own clk_core branch, and both
-pins see one arrival. clk_cfg_out forwards scan_clk in shift. In
+partitions through their open regional gates. Each partition takes its
+clk_core pin from its own clk_core branch, and its scan_clk pin from the
+same branch through the scan clock gate, so the scan_clk pin lags the
+clk_core pin by the gate, 45 to 53 ps at SS and 22 to 26 ps at FF on the
+placed top. The partition's shift constraints carry that lag as source
+latency on scan_clk (20 ps early, 55 ps late). clk_cfg_out forwards scan_clk in shift. In
 functional mode hold test_mode and scan_en at 0. scan_clk may then be held
 at 0, and each scan_out is 0.
 

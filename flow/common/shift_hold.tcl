@@ -13,22 +13,6 @@ puts "shift_hold: hold [format %.1f [sta::time_sta_ui [sta::worst_slack_cmd min]
 repair_timing -hold -hold_margin $hold_slack_margin
 puts "shift_hold: hold [format %.1f [sta::time_sta_ui [sta::worst_slack_cmd min]]] ps after repair"
 
-# Repair the paths between the two clock pins for the top's lag
-# The top's scan clock gate makes the scan_clk pin late against clk_core.
-# Sign-off takes source latency only on a clock, so the lag is given to this
-# repair alone. It would also move the port budgets, which count from the
-# mean register arrival, so the ports are left out of this pass.
-if {[info exists scan_clk_lag]} {
-    lassign $scan_clk_lag early late
-    set_clock_latency -source -early $early [get_ports scan_clk]
-    set_clock_latency -source -late $late [get_ports scan_clk]
-    set_false_path -hold -from [all_inputs]
-    set_false_path -hold -to [all_outputs]
-    puts "shift_hold: hold [format %.1f [sta::time_sta_ui [sta::worst_slack_cmd min]]] ps inside with the scan_clk pin $early to $late ps late"
-    repair_timing -hold -hold_margin $hold_slack_margin
-    puts "shift_hold: hold [format %.1f [sta::time_sta_ui [sta::worst_slack_cmd min]]] ps inside after repair"
-}
-
 # Legalize the new cells
 set_placement_padding -global -left 1 -right 1
 detailed_placement

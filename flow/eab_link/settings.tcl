@@ -108,13 +108,6 @@ set latency_budgets {{::rx_data_budget 20}}
 set setup_slack_margin 20
 set hold_slack_margin 15
 
-# In shift the top drives scan_clk through an AND2x4 with test_mode from
-# the branch net of the clk_core pin, so the scan_clk pin lags the clk_core
-# pin. The top's placed tree gave 44.9 to 52.5 ps at SS and 21.7 to 25.9 ps
-# at FF. The shift hold repair takes the lag as early and late source
-# latency on the pin.
-set scan_clk_lag {20 55}
-
 # Routing
 set min_routing_layer M2
 set max_routing_layer M6
