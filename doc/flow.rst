@@ -125,6 +125,8 @@ Database               Script                               Work
                                                             routes: driver sized up and a buffer halfway;
                                                             registers far from their clock leaf moved to
                                                             the nearest leaf of their tap
+5_7_eco_setup          ``flow/common/eco.tcl``              func, slow corner, setup and hold once more on
+                                                            the slew ECO's routes, routing what it changes
 6_final                ``flow/common/final.tcl``            DEF, netlist and SPEF of the ECO's database
 =====================  ===================================  =============================================
 

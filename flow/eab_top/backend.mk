@@ -165,9 +165,23 @@ $(TOP_BE)/5_6_slew_eco.odb: $(call hashes,eab_top_be,$(TOP_BE)/5_5_eco.odb flow/
 	$(call run_backend,5_6_slew_eco,flow/eab_top/slew_eco.tcl,$(TOP_BE)/5_5_eco.odb)
 	@grep "^slew_eco:" $(TOP_BE)/logs/5_6_slew_eco.log
 
+# Last setup pass
+# The functional pass at the slow corner left 16.7 ps of setup in the
+# release 1.3 candidate, and the hold passes, their routes and the slew
+# ECO after it took that to -2.5 ps at sign-off. Setup at the slow corner
+# is therefore repaired once more on the extracted routes of the slew ECO,
+# and only what it changes is routed.
+$(TOP_BE)/5_7_eco_setup.odb: export ECO_MODE = func
+$(TOP_BE)/5_7_eco_setup.odb: export ECO_CORNER = slow
+$(TOP_BE)/5_7_eco_setup.odb: export ECO_ROUTE = 1
+$(TOP_BE)/5_7_eco_setup.odb: export ECO_TRIM =
+$(TOP_BE)/5_7_eco_setup.odb: $(call hashes,eab_top_be,$(TOP_BE)/5_6_slew_eco.odb $(TOP_BE_ECO_SCRIPTS))
+	$(call run_backend,5_7_eco_setup,flow/common/eco.tcl,$(TOP_BE)/5_6_slew_eco.odb)
+	@grep "^eco:" $(TOP_BE)/logs/5_7_eco_setup.log
+
 # Final database, parasitics and GDS
-$(TOP_BE)/6_final.odb: $(call hashes,eab_top_be,$(TOP_BE)/5_6_slew_eco.odb flow/common/final.tcl $(TOP_BE_SETTINGS))
-	$(call run_backend,6_final,flow/common/final.tcl,$(TOP_BE)/5_6_slew_eco.odb)
+$(TOP_BE)/6_final.odb: $(call hashes,eab_top_be,$(TOP_BE)/5_7_eco_setup.odb flow/common/final.tcl $(TOP_BE_SETTINGS))
+	$(call run_backend,6_final,flow/common/final.tcl,$(TOP_BE)/5_7_eco_setup.odb)
 
 $(TOP_BE)/6_final.def $(TOP_BE)/6_final.spef: $(TOP_BE)/6_final.odb
 
