@@ -10,7 +10,8 @@ create_clock -name scan_clk -period 10000 [get_ports {scan_clk clk_core}]
 # source latency, with the early figure under the fastest and the late one
 # over the slowest, so that hold on either side of the two pins is never
 # optimistic.
-set_clock_latency -source -early 20 -late 55 [get_ports scan_clk]
+set_clock_latency -source -early 20 [get_ports scan_clk]
+set_clock_latency -source -late 55 [get_ports scan_clk]
 set_clock_uncertainty -setup 300 [get_clocks scan_clk]
 set_clock_uncertainty -hold 8 [get_clocks scan_clk]
 
