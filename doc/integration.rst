@@ -194,10 +194,16 @@ rst_core_n. Your packet buffer must honour the following:
   reset.
 * Keep the credit loop shorter than 40 clk_core cycles (45 ns), or the
   block loses throughput.
-* Do not withhold credits for more than eight clk_core cycles at a time.
-  At the full skew of 300 ns between the planes, a longer pause overflows
-  the earliest plane's deskew buffer. Its entries are dropped and counted
-  in OVERFLOW, and the block aligns again on a later common frame.
+* Do not withhold credits for more than eight clk_core cycles at a time,
+  and return credits normally for at least 200 clk_core cycles (225 ns)
+  between the end of one pause and the start of the next. The credits held
+  back in a pause come back as a burst that circles the credit loop, and at
+  full load 32 credits gain only about one beat a loop on the 31 that the
+  loop carries, so the burst takes about four loops (180 cycles) to spread
+  out. At the full skew of 300 ns between the planes, a longer pause or a
+  second one that meets the burst overflows the earliest plane's deskew
+  buffer. Its entries are dropped and counted in OVERFLOW, and the block
+  aligns again on a later common frame.
 
 At full load the block delivers at least 424.0 Gb/s, the specification's
 goal, as long as the credits keep up.

@@ -183,10 +183,13 @@ group. When the slot is scheduled, the ingress gives its four cells the
 sequence numbers E, E+1, E+2 and E+3, one on each plane in any order, where E
 is the slot's expected sequence and is a multiple of four. The next frame's
 cells of that slot start at E+4 (modulo 32,768). An unscheduled slot carries
-idle cells on every plane and its expected sequence does not move. The
-block writes E+4 back whenever any cell of a group has its valid bit set,
-whether or not the cells pass their checks. The
-source port of every cell of a slot group equals the slot's scheduled
+idle cells on every plane and its expected sequence does not move. A
+scheduled slot may carry idle cells on some planes, and its valid cells
+still take their numbers from E to E+3. The block writes E+4 back for every
+group with at least one valid cell, whether or not the cells pass their
+checks, and keeps E for a group that is idle on every plane. The ingress
+must do the same, so it treats a group idle on every plane as unscheduled.
+The source port of every cell of a slot group equals the slot's scheduled
 source.
 
 Egress
@@ -245,10 +248,18 @@ cleared. The other members go on without a pause.
 
 The deskew buffer of each plane holds 128 entries of two words. Up to 125
 entries (300 ns at the link rate) of skew between the earliest and the latest
-member are absorbed with no loss, together with a pause of eight clk_core
-cycles in the credits. A longer pause at that skew, or more skew, overflows
-the earliest plane: its entries are dropped and counted in OVERFLOW, and
-the block aligns again on a later common frame.
+member are absorbed with no loss, together with credit pauses of up to eight
+clk_core cycles that are at least 200 cycles apart (from the end of one to
+the start of the next). The credits held back in a pause return as a burst
+that circles the credit loop, and at full load 32 credits gain only about
+one beat a loop on the 31 that the loop carries, so the burst takes about
+four loops (180 cycles) to spread out. A second pause that meets it costs
+the earliest plane up to two entries more. A longer pause at that skew,
+closer pauses or more skew overflow the earliest plane. Its entries are dropped and
+counted in OVERFLOW, the reads in flight are dropped, and the block aligns
+again on a later common frame. The cells of slots whose two entries reached
+the merge before the overflow are still delivered when credits allow, ahead
+of the new alignment's frame.
 
 Resynchronization frame
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -297,16 +308,24 @@ The partition's lock state leaves it from an rx_clk flop (lnk_locked) and
 is synchronized at the top on the ungated clk_core, so the status register
 shows the present lock state of a disabled plane too. An enabled plane that
 shows lock but delivers no word for 128 clk_core cycles (a stopped recovered
-clock) is taken as unlocked until it delivers again.
+clock) is taken as unlocked until it delivers again. Until then release
+waits for the member's entries while the earliest plane goes on writing.
+The earliest plane's buffer holds 128 x 2.41 = 308 ns of words and the wait
+lasts about 130 clk_core cycles (116 ns), so it is absorbed with up to
+190 ns of skew between the earliest member and the stopped one. With more
+skew the earliest plane overflows first, OVERFLOW counts, and the block
+aligns again without the stopped plane.
 
 Register map
 ------------
 
-Registers are 32 bits wide at 4-byte aligned addresses. Bits not listed read
-0 and ignore writes. Reads and writes to addresses not listed complete with
-OKAY, reads return 0 and writes are ignored. Write strobes are honoured byte
-by byte on CTRL and the schedule window. Any write to a counter clears it
-(WC in the table).
+Registers are 32 bits wide at 4-byte aligned addresses. The slave ignores
+address bits [1:0], so an unaligned address reaches the register that
+contains it. Bits not listed read 0 and ignore writes. Writes to ID, STATUS
+and CREDITS are ignored and answered with OKAY. Reads and writes to
+addresses not listed complete with OKAY, reads return 0 and writes are
+ignored. Write strobes are honoured byte by byte on CTRL and the schedule
+window. Any write to a counter clears it (WC in the table).
 
 =============  ======  ===========  ===========================================
 Address        Access  Reset        Register
@@ -334,9 +353,13 @@ STATUS
 Bits     Field
 =======  ====================================================================
 [3:0]    locked, per plane, synchronized on clk_core, cleared by a stopped link
-[7:4]    member, the planes in the release set
+[7:4]    member, the planes in the release set. The bits are registered, so
+         a plane leaves one clk_core cycle after its locked bit or enable
+         falls, and one read can show a member that is not locked.
 [8]      running, release has a release set and reads in lockstep
-[9]      aligning, release waits for a common frame
+[9]      aligning, release has no release set and at least one plane is
+         enabled and locked, so it waits for a common frame. With no such
+         plane neither running nor aligning is set.
 =======  ====================================================================
 
 Per-plane counters, each 16 bits in bits [15:0], saturating at 0xFFFF:
@@ -380,13 +403,15 @@ stops accepting transfers a few cycles after its reset pin falls, and
 accepts again a few cycles after the pin rises. AWREADY, WREADY and ARREADY
 are low from the third clk_cfg edge after s_axi_aresetn falls. The slave
 sees rst_core_n on clk_cfg at most 8 clk_core cycles after the pin falls.
-From then until the core reset has ended it accepts no new request, and it
-answers a request that it had accepted but not completed in the core with
-SLVERR (RDATA zero for a read). A request whose register access had
-completed before the core reset reached the slave is answered with OKAY. A
-request presented in the first cycle after either reset ends waits for
-ready and is then served normally. eg_valid is 0000 from the third
-clk_core edge after rst_core_n falls.
+From then until the core reset has ended it accepts no new request. A
+request counts as accepted from its first handshake, and one that it had
+accepted but not completed in the core is answered with SLVERR (RDATA zero
+for a read). A write of which only the address or only the data had been
+taken takes its other half after the core reset and is then answered with
+SLVERR. A request whose register access had completed before the core reset
+reached the slave is answered with OKAY. A request presented in the first
+cycle after either reset ends waits for ready and is then served normally.
+eg_valid is 0000 from the third clk_core edge after rst_core_n falls.
 
 Where requests meet
 -------------------

@@ -226,7 +226,8 @@ hold takes effect from K + 3. Count as B the first rx_clk edge at which
 rx_rst_n is high again. After a reset of at least the minimum length the write
 side parks at B + 2, and P, H and Q follow as in the table with B + 2 in place
 of R1 + 4. The partition has to lock again before it writes, so this point is
-not seen at the pins.
+not seen at the pins. The hunt starts with the window complete at B, whose
+marker match the lock stage takes at B + 3.
 
 While the read side holds, that is at C0 and every later edge up to H for a
 core reset, or from K + 3 up to H for an rx reset, it reads nothing. A word or
