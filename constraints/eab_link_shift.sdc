@@ -42,8 +42,12 @@ source /opt/signoff/sdc.tcl
 # Every other port is given 40% of the scan_clk period on each side.
 set scan_arrival [at_mean_arrival scan_clk]
 set data_inputs [get_ports {rx_data* rx_rst_n core_rst_n scan_in*}]
-set data_outputs [all_outputs]
 set_input_delay {*}$scan_arrival -max 4000 $data_inputs
 set_input_delay {*}$scan_arrival -min 0 $data_inputs
-set_output_delay {*}$scan_arrival -max 4000 $data_outputs
-set_output_delay {*}$scan_arrival -min 0 $data_outputs
+# Count the outputs from the clock pins. Most outputs leave clk_core flops,
+# and the register nearest the mean is an rx flop behind the lagging
+# scan_clk pin, whose late latency would ask those outputs for hold delay
+# that costs their functional setup at SS.
+set data_outputs [all_outputs]
+set_output_delay -clock scan_clk -max 4000 $data_outputs
+set_output_delay -clock scan_clk -min 0 $data_outputs

@@ -471,7 +471,15 @@ rx_rst_n            max 600        asynchronous, bounded to half an rx_clk perio
 scan_in[0]          input 482      40% of rx_clk, the clock of chain 0, in func.
 scan_in[1]          input 356      40% of clk_core, the clock of chain 1, in func.
 every port, shift   40%            4,000 ps in and out on scan_clk, as at the top level.
+                                   The outputs count from the clock pins.
 ==================  =============  ==========================================================
+
+In shift the scan_clk pin carries the top's lag as source latency, and the
+register nearest scan_clk's mean arrival is an rx flop behind that pin. Its
+late latency would ask the outputs, which mostly leave clk_core flops, for
+hold delay that costs their functional setup at SS (12.6 ps short on
+lnk_data[102] in a trial build), so the shift outputs are judged against
+the pin (``against = "pin"``).
 
 The minimum delays are 0, which is no easier than the top level's. The
 rx_data entry is judged against the pin (``against = "pin"``). OpenSTA

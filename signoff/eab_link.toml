@@ -49,7 +49,15 @@ name = ["scan_in*"]
 modes = ["func"]
 input_pct = [0.0, 40.0]
 
-# tester budget in scan shift
+# tester budget in scan shift, outputs counted from the clock pins, since
+# the register nearest the mean is an rx flop behind the lagging scan_clk
+# pin and the outputs mostly leave clk_core flops
+[[timing.port]]
+name = ["lnk_*", "scan_out*"]
+modes = ["shift"]
+output_pct = [0.0, 40.0]
+against = "pin"
+
 [[timing.port]]
 name = ["*"]
 modes = ["shift"]
