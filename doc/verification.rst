@@ -73,13 +73,16 @@ Reference model
 
 The predictor follows the interface document and the merge rules of the
 protocol models. For each slot group it forms the good cells of the member
-planes, ordered by sequence, and takes E from the schedule entry or, in a
-resynchronization frame, from the lowest-numbered member's first good cell.
-It writes E+4 back when a member cell has its valid bit set (or, in a
-resynchronization frame, when E was found), applies AXI writes to the
-schedule, and counts HEC, source and sequence drops under each member
-plane. Every beat must be the next good cell, with all 512 data bits,
-eg_valid and eg_tag exact.
+planes, ordered by sequence, and takes E from the schedule entry. A slot
+that has had no good cell since the last alignment takes E instead from
+the lowest-numbered member's first good cell, in whichever frame that cell
+comes. The predictor writes E+4 back when a member cell has its valid bit
+set (or, before the slot's first good cell, when E was found) and applies
+AXI writes to the schedule. A write that lands between the merge's read and
+its write-back is combined with the write-back byte by byte, so only the
+bytes that it strobes replace the merge's. HEC, source and sequence drops
+are counted under each member plane. Every beat must be the next good
+cell, with all 512 data bits, eg_valid and eg_tag exact.
 
 Membership is exact where the run knows it. Around a join, a leave or an
 alignment a plane is marked as free: it may leave at any group, and may
@@ -95,6 +98,14 @@ planes that deliver (and of the planes held as members) for that frame.
 They must lie within 301.5 ns of each other, that is 300 ns and the
 quantization of a link word, so a plane outside the window never runs
 beside the plane it misses.
+
+Some parts of a run are named cases, and every failure inside one begins
+with the case's name (for example "overflow during a 2500-cycle credit
+pause"). A beat that the predictor does not expect fails such a case once.
+The egress and the predictor are then out of step. Beats go unchecked
+until the case ends, while its counter and STATUS checks still run, and at
+the end every plane is disabled and the block aligns afresh. The run then
+goes on to its next part, and one run shows every case that fails.
 
 Where a run joins a plane, the contract fixes only a bound. A plane that
 is eligible and within the window must have joined by the later of the
@@ -168,22 +179,28 @@ test=errors                                 HEC, source, sequence and idle fault
                                             MARKER_ERR 10); planes 0 and 2 first, then 1
                                             and 3. Counters exact after each step, STATUS
                                             exact while a pair hunts
-test=credits                                no beat without credit; CREDITS 0 with every      R9
+test=credits                                no beat without credit; CREDITS 0 with every      R9, S1
                                             credit used; exactly five beats for five
                                             credits; a 250-cycle hold absorbed; random
                                             credit delays; every plane disabled with seven
                                             credits held back, CREDITS exact against the
-                                            beats not yet returned, then 32
+                                            beats not yet returned, then 32. Plane 1 240
+                                            ns ahead of the other three and credit pauses
+                                            of 2,500, 3,200 and 4,000 cycles, each of which
+                                            must overflow plane 1; after each, every cell
+                                            in order, no merge error and all four planes
+                                            in the release set
 test=axi                                    CTRL strobes, read-only and unmapped addresses,   R4
                                             address and data orders, read and write in one
                                             cycle (write first), schedule bits 31 to 15
                                             kept, 16 full writes racing the merge's read and
-                                            write-back (the write wins), 16 source-byte
-                                            writes racing it (old sequence with the new
-                                            source when between), 32 source-byte writes
-                                            under full load no slower than idle plus four
-                                            clk_core cycles, 16 counter clears swept across
-                                            a counter that counts every cell
+                                            write-back (the write wins); 16 writes each with
+                                            strobes 0100 (a new source), 1000 and 0000
+                                            racing it, whose entries must read the written
+                                            bytes and E+4 in every outcome; 32 source-byte
+                                            writes under full load no slower than idle plus
+                                            four clk_core cycles, 16 counter clears swept
+                                            across a counter that counts every cell
 test=planes                                 late lock at bring-up, a plane disabled, its      R3, R10,
                                             lock lost and regained while disabled (STATUS     S2, S3,
                                             shows it), enabled just after its marker, four    S5
@@ -199,7 +216,19 @@ test=planes                                 late lock at bring-up, a plane disab
                                             303.5 ns ahead of two good planes, first alone
                                             and then giving way to both; planes at lags of
                                             150, 0 and 600 ns aligned from each marker in
-                                            turn, which must settle on the first two
+                                            turn, which must settle on the first two; plane
+                                            2 alone handing over to plane 0, 200 ns behind
+                                            it, at the first beat of a frame, which must
+                                            restart on a later frame; planes 0 to 2 within
+                                            15 ns and plane 3 475 ns ahead, refused, with
+                                            plane 1 disabled and enabled again 1.5 frames
+                                            later, which must join, and all four enabled
+                                            at once, which must settle on planes 0 to 2;
+                                            planes 0, 1 and 3 within 10 ns and plane 2 660
+                                            ns behind, refused, with credit pauses of 400
+                                            and 550 cycles that overflow a good plane while
+                                            a frame is read, after which release must start
+                                            on a later frame and settle on planes 0, 1 and 3
 test=resets case=alone                      s_axi_aresetn during a read with a request in     R4, R9,
                                             the first cycle after; rx2_rst_n at 16 cycles     S1
                                             among header faults on every plane, counters
@@ -208,7 +237,10 @@ test=resets case=alone                      s_axi_aresetn during a read with a r
                                             first request after, every counter 0 after it
                                             and the link counters exact from the enable, a
                                             sequence fault on plane 0 in the
-                                            resynchronization frame
+                                            resynchronization frame; every plane disabled
+                                            for two frames and 32 slots idle in the first
+                                            two frames after the enable, which must deliver
+                                            from their next good cells with no merge error
 test=resets case=together                   every reset together at its minimum length in     R4, R10
                                             mid-traffic; schedule contents kept, every
                                             counter of every plane 0; planes 0 to 2 in
@@ -252,7 +284,7 @@ Realignment with the skewed plane's record of the           test=planes, plane 3
 candidate frame made just before the candidate write        enabled
 Skewed plane first with one good plane, then the second     test=planes, the same part
 Markers at lags 1, 0 and 4 (150, 0 and 600 ns)              test=planes, three lags
-Source-byte write between the merge's read and write-back   test=axi, source-byte race
+Source-byte write between the merge's read and write-back   test=axi, strobe race with 0100
 Source-byte write while the merge starts slots              test=axi, source-byte writes under load
 ==========================================================  =======================================
 
@@ -280,8 +312,19 @@ revisit these if the documents change.
 * The 300 ns alignment window is timed as 337 clk_core cycles (299.6 ns), so
   the skew run places the latest plane 296 ns after the earliest, and a plane
   that must be refused 303.5 ns after it.
-* An AXI write with any strobes to the slot that the merge holds drops its
-  write-back, so writes meant to leave E alone keep clear of the merge.
+* A schedule write changes only the bytes that it strobes. Between the
+  merge's read and its write-back, a write that strobes bits [14:0] replaces
+  the merge's E+4 there, and one that does not leaves E+4 standing. The
+  writes of bits 31 to 16 on every slot keep clear of the merge all the
+  same, so that they never depend on this rule.
+* A slot that is idle, or has no good cell, in the first frame after an
+  alignment takes E from its first good cell in a later frame, and then
+  delivers as usual.
+* A new alignment starts on a frame after the last one that release read,
+  also when the plane that gives the candidate is behind the old set.
+* A plane that is tried at a frame boundary is judged against the members'
+  own marker writes, so a plane far ahead of the set is refused without
+  holding out a plane within the window.
 * The fourth missed marker in a row is counted as a marker error as well as
   a lock loss, because it is a missed marker like the three before it.
 * An rx reset applied in lock may count one lock loss or none, since the
@@ -313,6 +356,13 @@ What is not checked:
   as without a stall, most likely because the egress had drained during the
   hold and the credit counter was full again when the stall began. The run still checks that the late plane is refused at
   every boundary.
+* Which strobe-race writes land between the merge's read and its
+  write-back. Every outcome leaves E+4, so only an RTL that drops the
+  write-back tells them apart, and the races rely on their timing. On the
+  RTL of this revision 4 of the 16 writes of each strobe pattern landed
+  there.
+* A slot idle in the first frame after a core reset or an overflow. The
+  resets run gives the alignment by disabling every plane only.
 * The read-before-write variant of R1 with the design broken on purpose.
   The phase run checks the data of every first beat, and a read before the
   write would return the SRAM's stale entry from the previous frame.
@@ -321,10 +371,9 @@ Results
 -------
 
 The runs below were made on the RTL of the working tree with Verilator
-5.046, one thread each. All twelve took 10.0 s of simulation together in
-the top's mutant run after the stopped restarts were added (figure
-rtl_simulation_s, section Surviving mutants), the longest (test=planes)
-3.3 s.
+5.046, one thread each, in ``signoff run signoff/eab_top.toml --only
+bench``. All twelve took 15.7 s of wall time together (590 us simulated),
+the longest (test=planes, 169 us) 3.7 s.
 
 ==========================  ======  ====================================================================
 Run                         Result  Notes
@@ -336,12 +385,16 @@ test=skew                   pass    hold 325.3 and 325.2 ns after the marker of 
 test=errors                 pass    after the last lock loss every plane reads MARKER_ERR 10 and
                                     LOCK_LOSS 1, with LINK_HEC_ERR 3 to 7 from the slot 0 headers
                                     that follow the missed markers
-test=credits                pass
-test=axi                    pass    5 of 16 source-byte writes landed between the merge's read and its
-                                    write-back; longest loaded write 10.67 ns against 8.89 ns idle
-test=planes                 pass    every plane unlocked until its second real marker after the near
-                                    markers, LOCK_LOSS 0 for the rx resets
-test=resets case=alone      pass
+test=credits                fail    in the overflow cases of 2,500 and 4,000 cycles (below); the
+                                    3,200-cycle pause passes, with OVERFLOW 0, 1, 0, 1
+test=axi                    fail    in the strobe races (below); 11 of 16 source-byte writes landed
+                                    before the merge's read; longest loaded write 10.67 ns against
+                                    8.89 ns idle
+test=planes                 fail    in the handover, the far-ahead plane and the 400-cycle pause
+                                    (below); the 550-cycle pause passes. Every plane unlocked until
+                                    its second real marker after the near markers, LOCK_LOSS 0 for
+                                    the rx resets
+test=resets case=alone      fail    in the idle slots after the enable (below)
 test=resets case=together   pass
 test=resets case=random     pass
 test=resets case=sweep      pass    OKAY from 1 cycle for CTRL and ID, from 2 cycles for the schedule;
@@ -352,8 +405,41 @@ test=phase                  pass    clk_cfg_out high at 8 of the 16 resets, low 
 With an earlier revision of the RTL the sweep failed ("schedule write answered 10
 left b5eadaf8 (written b5eadaf8, before b4ffdaf8)": a schedule write
 answered SLVERR had been stored) for a core reset 1 to 3 cycles after
-acceptance. The RTL has changed since, and the sweep now passes. No bench run is
-listed as open in signoff/pending.
+acceptance. The RTL has changed since, and the sweep now passes.
+
+Four runs fail on the RTL of this revision, each only in its named cases,
+and every other part of them passes. Each failing case prints the
+following (the first failure of each, with the counter reads that follow
+it where they fail too):
+
+=================================  =================================================================
+Case (run)                         Failure
+=================================  =================================================================
+overflow during a credit pause     "overflow during a 2500-cycle credit pause: beat after alignment
+(test=credits)                     is no slot 0 cell of a later frame: header f184901c valid 1111
+                                   tag 35, word 0 of plane 2 frame 19 slot 138", then SOURCE_ERR
+                                   254 on planes 0, 2 and 3 "on a clean stream". The 4,000-cycle
+                                   pause fails alike at frame 36 slot 138 of plane 3
+strobe races (test=axi)            "write with strobes 0100 racing the merge dropped the merge's
+                                   write-back: slot 181 read 3ae7bf9c, sequence 3fa0 expected", and
+                                   the same for slots 195, 209 and 223 with each of the strobes
+                                   0100, 1000 and 0000
+handover in a frame (test=planes)  "alignment took the frame being read: beat after alignment is no
+                                   slot 0 cell of a later frame: header e60a87ad valid 1111 tag 12,
+                                   word 0 of plane 0 frame 88 slot 0"
+far-ahead plane (test=planes)      "far-ahead plane keeps a healthy plane out: plane 1, 15 ns from
+                                   the members, did not join within four frames", then STATUS read
+                                   0000015f, expected 0000017f
+far-ahead plane at bring-up        "far-ahead plane keeps a healthy plane out at bring-up: planes
+(test=planes)                      0011 deliver, expected 0111"
+overflow before a late marker      "alignment after an overflow in a 400-cycle pause took the frame
+(test=planes)                      being read: beat after alignment is no slot 0 cell of a later
+                                   frame: header e60b0636 valid 1111 tag 12, word 0 of plane 2
+                                   frame 120 slot 0"
+idle slots after an alignment      "slot idle in the first frame after an alignment: frame 27 slot
+(test=resets case=alone)           16: missing plane 0 sequence 14388", then SEQUENCE_ERR 79 to 82
+                                   on every plane "on a clean stream"
+=================================  =================================================================
 
 The link partition is judged with a testbench of its own (section Link
 partition testbench), and no longer with these runs.

@@ -509,7 +509,6 @@ package eab_ref_pkg;
     bit           started;
     bit           realign;
     bit           keep_realign;
-    bit           resync;
     longint       frame;
     int           slot;
     candidate_t   group [$];
@@ -531,7 +530,9 @@ package eab_ref_pkg;
     bit           either_set [SLOTS];
     longint       either_frame [SLOTS];
     bit [31:0]    either_value [SLOTS];
+    bit [3:0]     either_strobe [SLOTS];
     int           either_outcome [SLOTS];
+    bit           taken [SLOTS];
     bit           group_either;
     real          span_limit_ns;
     bit           delivered [4];
@@ -542,7 +543,6 @@ package eab_ref_pkg;
       started = 0;
       realign = 1;
       keep_realign = 0;
-      resync = 0;
       frame = 0;
       slot = 0;
       group_open = 0;
@@ -557,7 +557,9 @@ package eab_ref_pkg;
       end
       foreach (either_set[k]) begin
         either_set[k] = 0;
+        either_strobe[k] = 4'hF;
         either_outcome[k] = 0;
+        taken[k] = 0;
       end
       group_either = 0;
       span_limit_ns = 301.5;
@@ -619,9 +621,10 @@ package eab_ref_pkg;
           else if (mode[p] == MEMBER && !allow_missing)
             faults.push_back($sformatf("frame %0d of plane %0d was released before it was sent", frame, p));
         end
+        // A slot takes E from its first good cell after an alignment, in whichever frame it comes.
         if (candidate[p]) begin
           tx[p].delivered_cell(frame, slot, words);
-          if (resync && !have_expected && classify(words[0], slot, words[0][118:104]) == CELL_OK) begin
+          if (!taken[slot] && !have_expected && classify(words[0], slot, words[0][118:104]) == CELL_OK) begin
             expected = {words[0][118:106], 2'b00};
             have_expected = 1;
             group_keeps = 0;
@@ -633,7 +636,7 @@ package eab_ref_pkg;
       for (int p = 0; p < 4; p++) begin
         if (candidate[p]) begin
           tx[p].delivered_cell(frame, slot, words);
-          if (words[0][127] && !resync)
+          if (words[0][127] && taken[slot])
             group_keeps = 0;
           kind = classify(words[0], slot, expected);
           group_fault[p] = kind;
@@ -697,11 +700,16 @@ package eab_ref_pkg;
         check_span();
       if (lost)
         lost_groups++;
-      else if (!group_keeps)
+      else if (!group_keeps) begin
         schedule[slot][14:0] = 15'(group_expected + 4);
+        taken[slot] = 1;
+      end
+      // a write after the merge's read combines with the write-back byte by byte
       if (either_set[slot] && either_frame[slot] == frame) begin
         if (either_outcome[slot] != 1)
-          schedule[slot] = either_value[slot];
+          for (int b = 0; b < 4; b++)
+            if (either_strobe[slot][b])
+              schedule[slot][8 * b +: 8] = either_value[slot][8 * b +: 8];
         either_set[slot] = 0;
       end
       group_open = 0;
@@ -711,7 +719,6 @@ package eab_ref_pkg;
       if (slot == SLOTS - 1) begin
         slot = 0;
         frame++;
-        resync = 0;
         frame_noted = 0;
       end else
         slot++;
@@ -805,22 +812,25 @@ package eab_ref_pkg;
       longint from;
       longint saved_frame;
       int     saved_slot;
-      bit     saved_resync;
       bit     saved_present [4];
+      bit     saved_taken [SLOTS];
       from = frame + 1;
+      // before the first beat, any frame that the latest plane holds
       if (!started) begin
-        from = tx[0].frame - RING_FRAMES + 2;
-        if (from < 0)
-          from = 0;
+        from = 0;
+        for (int p = 0; p < 4; p++)
+          if (tx[p].frame - RING_FRAMES + 2 > from)
+            from = tx[p].frame - RING_FRAMES + 2;
       end
       saved_frame = frame;
       saved_slot = slot;
-      saved_resync = resync;
       saved_present = present;
+      saved_taken = taken;
+      foreach (taken[k])
+        taken[k] = 0;
       for (longint f = from; f <= from + RING_FRAMES - 2; f++) begin
         frame = f;
         slot = 0;
-        resync = 1;
         present = saved_present;
         open_group(1);
         if (take(data, valid, tag))
@@ -828,8 +838,8 @@ package eab_ref_pkg;
       end
       frame = saved_frame;
       slot = saved_slot;
-      resync = saved_resync;
       present = saved_present;
+      taken = saved_taken;
       group_open = 0;
       return 0;
     endfunction
@@ -841,10 +851,14 @@ package eab_ref_pkg;
         for (longint f = tx[p].frame; f >= 0 && tx[p].holds(f); f--)
           for (int k = 0; k < SLOTS; k++) begin
             tx[p].delivered_cell(f, k, words);
-            if (words[0] == data[127:0])
-              return $sformatf("plane %0d frame %0d slot %0d%s, schedule %08h, %s", p, f, k,
-                               {words[3], words[2], words[1], words[0]} == data ? "" : " (other words differ)",
-                               schedule[k], classify(words[0], k, schedule[k][14:0]).name());
+            if (words[0] == data[127:0]) begin
+              string differ;
+              differ = "";
+              if ({words[3], words[2], words[1], words[0]} != data)
+                differ = " (other words differ)";
+              return $sformatf("plane %0d frame %0d slot %0d%s, schedule %08h, %s", p, f, k, differ, schedule[k],
+                               classify(words[0], k, schedule[k][14:0]).name());
+            end
           end
       return "no sent cell";
     endfunction
@@ -943,7 +957,7 @@ package eab_ref_pkg;
         end
         if (tx[plane].holds(f) && counts_plane(plane)) begin
           tx[plane].delivered_cell(f, k, words);
-          if (classify(words[0], k, schedule[k][14:0]) == kind)
+          if (classify(words[0], k, taken[k] ? schedule[k][14:0] : {words[0][118:106], 2'b00}) == kind)
             n++;
         end
       end

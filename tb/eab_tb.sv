@@ -105,6 +105,8 @@ module eab_tb;
   eab_traffic   traffic;
   eab_plane_tx  tx [4];
   eab_predictor sb;
+  string        case_label;
+  bit           case_lost;
 
   // credit loop of the packet buffer
   int           credit_delay;
@@ -273,6 +275,8 @@ module eab_tb;
     abort = 0;
     reset_seen = 0;
     checks = 0;
+    case_label = "";
+    case_lost = 0;
     core_period_ns = 0.0;
     watchdog_ns = 0.0;
     random_start = 0;

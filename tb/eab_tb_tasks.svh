@@ -19,6 +19,18 @@
       fail(text);
   endfunction
 
+  // A beat that misses the predictor inside a named case fails the case once. The predictor is then
+  // out of step with the egress, so beats go unchecked until the case ends with end_case.
+  function automatic void beat_fail(string text);
+    if (case_label == "")
+      fail(text);
+    else if (!case_lost) begin
+      fail({case_label, ": ", text});
+      case_lost = 1;
+      note($sformatf("%s: beats unchecked until the case ends", case_label));
+    end
+  endfunction
+
   // state for a failing run's log
   task automatic diagnose();
     bit [31:0] value;
@@ -179,14 +191,14 @@
       credit_due.push_back(core_cycle + credit_delay);
     if (credit_random && credit_due.size() > 1 && credit_due[$] < credit_due[$ - 1])
       credit_due[$] = credit_due[$ - 1];
-    if (sb == null)
+    if (sb == null || case_lost)
       return;
     ok = sb.beat(eg_data, eg_valid, eg_tag, $realtime);
     checks++;
     if (!ok)
-      fail(sb.message);
+      beat_fail(sb.message);
     while (sb.faults.size() > 0)
-      fail({"predictor: ", sb.faults.pop_front()});
+      beat_fail({"predictor: ", sb.faults.pop_front()});
   endfunction
 
   // AXI master on clk_cfg_out: drive after the falling edge, sample before the rising one
@@ -486,13 +498,14 @@
     repeat (cycles) @(negedge clk_core);
   endtask
 
-  // Wait for a predictor position, failing when traffic stops short of it.
+  // Wait for a predictor position, failing when traffic stops short of it. Once a case has lost the
+  // predictor, wait until plane 0's transmitter is a frame past the position instead.
   task automatic wait_position(longint frame, int slot, string what);
     longint seen;
     longint idle_cycles;
     seen = beats_total;
     idle_cycles = 0;
-    while (sb.frame < frame || (sb.frame == frame && sb.slot < slot) || !sb.started) begin
+    while (!case_lost && (sb.frame < frame || (sb.frame == frame && sb.slot < slot) || !sb.started)) begin
       wait_core(8);
       if (beats_total == seen)
         idle_cycles += 8;
@@ -504,6 +517,9 @@
         return;
       end
     end
+    if (case_lost)
+      while (tx[0].frame < frame + 1 || (tx[0].frame == frame + 1 && tx[0].word < 4 * slot))
+        wait_core(8);
   endtask
 
   task automatic wait_frames(int frames, int slot, string what);
@@ -515,8 +531,10 @@
     longint last;
     last = sb.frame + frames;
     join_frame = -1;
-    while (!(sb.present[plane] && sb.slot > 2) && sb.frame <= last)
+    while (!(sb.present[plane] && sb.slot > 2) && sb.frame <= last && !case_lost)
       wait_position(sb.frame, sb.slot + 1, "a plane to join");
+    if (case_lost)
+      return;
     if (sb.present[plane]) begin
       join_frame = sb.frame;
       sb.set_mode(plane, MEMBER);
@@ -704,4 +722,34 @@
       wait_position(sb.frame + 1, 120, "a quiet point");
     else
       wait_position(sb.frame, 120, "a quiet point");
+  endtask
+
+  // Name the case whose beats the predictor checks next.
+  function automatic void start_case(string label);
+    case_label = label;
+    case_lost = 0;
+    note($sformatf("case: %s", label));
+  endfunction
+
+  // End a case. When it lost the predictor, disable every plane and align afresh with the given
+  // planes, so that later parts start from a known state.
+  task automatic end_case(bit [3:0] enable);
+    if (!case_lost) begin
+      case_label = "";
+      return;
+    end
+    note($sformatf("%s: planes disabled to bring the predictor back in step", case_label));
+    credit_hold = 0;
+    credit_random = 0;
+    reg_write(12'h004, 32'h0);
+    wait_core(600);
+    sb.started = 0;
+    sb.realign = 1;
+    sb.keep_realign = 0;
+    sb.group_open = 0;
+    for (int p = 0; p < 4; p++)
+      sb.set_mode(p, ABSENT);
+    case_label = "";
+    case_lost = 0;
+    enable_planes(enable, "after the failed case");
   endtask

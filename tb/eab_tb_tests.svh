@@ -498,6 +498,74 @@
     check(value[31:6] == 0, "CREDITS has bits above 5 set");
     check_counters("credits");
     expect_running("after the credit tests");
+
+    overflow_in_pause();
+  endtask
+
+  // Plane 1 240 ns ahead of the other three, and credit pauses long enough to overflow it while the
+  // merge holds a slot. After the overflow the block aligns again, and the clean stream must then
+  // be delivered in order, with no merge error and every plane in the release set.
+  task automatic overflow_in_pause();
+    int        pauses [3] = '{2500, 3200, 4000};
+    string     names [3] = '{"HEC_ERR", "SOURCE_ERR", "SEQUENCE_ERR"};
+    string     label;
+    string     line;
+    bit [3:0]  seen;
+    bit [31:0] value;
+
+    note("credits: plane 1 moved 240 ns ahead of planes 0, 2 and 3");
+    disable_all();
+    tx[0].skew_ns = 240.0;
+    tx[2].skew_ns = 244.0;
+    tx[3].skew_ns = 236.0;
+    #(2.0 * tx[0].frame_ns);
+    sb.keep_realign = 0;
+    enable_planes(4'hF, "credits, plane 1 ahead");
+
+    foreach (pauses[i]) begin
+      label = $sformatf("overflow during a %0d-cycle credit pause", pauses[i]);
+      wait_position(sb.frame + 1, 120, "the counter clear");
+      clear_counters();
+      start_case(label);
+      wait_position(sb.frame, 200, "the credit pause");
+      for (int p = 0; p < 4; p++)
+        sb.set_mode(p, FLEX);
+      sb.keep_realign = 1;
+      sb.realign = 1;
+      note($sformatf("credits: egress stalled %0d cycles with plane 1 240 ns ahead", pauses[i]));
+      credit_pause(pauses[i]);
+      wait_frames(4, 130, "traffic after the pause");
+
+      // every plane back, no merge error, plane 1 overflowed
+      if (!case_lost) begin
+        for (int p = 0; p < 4; p++)
+          seen[p] = sb.delivered_frame[p] == sb.frame;
+        check(seen == 4'hF, $sformatf("%s: planes %b deliver four frames after it", label, seen));
+      end
+      line = "";
+      for (int p = 0; p < 4; p++) begin
+        reg_read(counter_address(p, OVERFLOW), value);
+        line = {line, $sformatf(" %0d", value[15:0])};
+        if (p == 1)
+          check(value[15:0] >= 1, $sformatf("%s: OVERFLOW of plane 1 read %0d, the pause must overflow it", label,
+                                            value[15:0]));
+        for (int c = HEC_ERR; c <= SEQUENCE_ERR; c++) begin
+          reg_read(counter_address(p, c), value);
+          check(value[15:0] == 0, $sformatf("%s: %s of plane %0d read %0d on a clean stream", label,
+                                            names[c - HEC_ERR], p, value[15:0]));
+        end
+      end
+      note($sformatf("credits: OVERFLOW after the %0d-cycle pause%s", pauses[i], line));
+      sb.keep_realign = 0;
+      sb.realign = 0;
+      if (!case_lost && seen == 4'hF) begin
+        for (int p = 0; p < 4; p++)
+          sb.set_mode(p, MEMBER);
+        wait_frames(1, 130, "a frame after the pause");
+        expect_status(4'hF, 4'hF, 1'b1, 1'b0, label);
+      end
+      end_case(4'hF);
+    end
   endtask
 
   // register map, strobes, orders and schedule races
@@ -587,7 +655,9 @@
     end
 
     schedule_race();
-    partial_race();
+    strobe_race(4'b0100);
+    strobe_race(4'b1000);
+    strobe_race(4'b0000);
     partial_latency();
     counter_race();
 
@@ -624,6 +694,7 @@
       sb.either_set[slots[i]] = 1;
       sb.either_frame[slots[i]] = frame;
       sb.either_value[slots[i]] = values[i];
+      sb.either_strobe[slots[i]] = 4'hF;
     end
     wait_position(frame, 0, "the race frame");
     for (int i = 0; i < 16; i++) begin
@@ -648,22 +719,24 @@
         note($sformatf("axi: slot %0d write landed after the merge's read", slots[i]));
   endtask
 
-  // Source-byte writes racing the merge. A write between the merge's read and its write-back must
-  // leave the old sequence with the new source. The slots carry idle cells in the next frame, so
-  // the stored word can be read back before the traffic follows it.
-  task automatic partial_race();
+  // Schedule writes racing the merge with strobes that leave bits [14:0] alone. Every outcome must
+  // keep the written bytes and the merge's E+4. The slots carry idle cells in the next frame, so the
+  // stored word can be read back before the traffic follows it.
+  task automatic strobe_race(bit [3:0] strobe);
     bit [1:0]  response;
     real       accepted_ns;
     real       done_ns;
     longint    frame;
     int        slots [16];
-    bit [7:0]  source_byte [16];
+    bit [31:0] data [16];
+    bit [31:0] written [16];
     bit [31:0] before_write [16];
     bit [31:0] value;
-    int        in_window;
-    string     landed;
+    int        dropped;
+    string     label;
 
-    note("axi: source-byte writes racing the merge's read and write-back");
+    label = $sformatf("write with strobes %b racing the merge", strobe);
+    note($sformatf("axi: 16 schedule writes with strobes %b racing the merge's read and write-back", strobe));
     frame = unsent_frame() + 1;
     for (int i = 0; i < 16; i++) begin
       slots[i] = 27 + 14 * i;
@@ -673,55 +746,53 @@
     wait_position(frame, 0, "the race frame");
     for (int i = 0; i < 16; i++) begin
       before_write[i] = sb.schedule[slots[i]];
-      source_byte[i] = {2'(i), traffic.source[slots[i]] ^ 6'h2A};
-      sb.either_set[slots[i]] = 1;
-      sb.either_frame[slots[i]] = frame;
-      sb.either_value[slots[i]] = {before_write[i][31:24], source_byte[i], before_write[i][15:0]};
+      case (strobe)
+        4'b0100: data[i] = {8'hFF, 2'(i), traffic.source[slots[i]] ^ 6'h2A, 16'hFFFF};
+        4'b1000: data[i] = {8'(37 * i + 5), 24'hFF_FFFF};
+        default: data[i] = 32'hFFFF_FFFF ^ 32'(i);
+      endcase
+      written[i] = before_write[i];
+      sb.either_outcome[slots[i]] = 0;
+      for (int b = 0; b < 4; b++)
+        if (strobe[b])
+          written[i][8 * b +: 8] = data[i][8 * b +: 8];
+      if (written[i][21:16] != before_write[i][21:16]) begin
+        sb.either_set[slots[i]] = 1;
+        sb.either_frame[slots[i]] = frame;
+        sb.either_value[slots[i]] = written[i];
+        sb.either_strobe[slots[i]] = strobe;
+      end
     end
     for (int i = 0; i < 16; i++) begin
-      wait_position(frame, slots[i] - 6, "a racing source-byte write");
+      wait_position(frame, slots[i] - 6, "a racing write");
       wait_core(i);
-      axi_write_full(slot_address(slots[i]), {8'hFF, source_byte[i], 16'hFFFF}, 4'b0100, 0, 0, 0, response,
-                     accepted_ns, done_ns);
-      check(response == 2'b00, "racing source-byte write answered an error");
+      axi_write_full(slot_address(slots[i]), data[i], strobe, 0, 0, 0, response, accepted_ns, done_ns);
+      check(response == 2'b00, $sformatf("%s answered %b", label, response));
     end
 
     // read back each word, then let the traffic follow it two frames on
     wait_position(frame + 1, 0, "the end of the race frame");
-    in_window = 0;
+    dropped = 0;
     for (int i = 0; i < 16; i++) begin
-      bit [14:0] old_sequence;
-      bit        delivered;
-      old_sequence = before_write[i][14:0];
-      delivered = sb.either_outcome[slots[i]] == 2;
+      bit [14:0] sequence_due;
+      sequence_due = 15'(before_write[i][14:0] + 4);
       reg_read(slot_address(slots[i]), value);
-      check(value[31:24] == before_write[i][31:24] && value[23:16] == source_byte[i] && value[15] == before_write[i][15],
-            $sformatf("slot %0d read %08h after a source-byte write of %02h over %08h", slots[i], value,
-                      source_byte[i], before_write[i]));
-      if (delivered)
-        check(value[14:0] == old_sequence || value[14:0] == 15'(old_sequence + 4),
-              $sformatf("slot %0d read %08h, sequence %04h or %04h expected", slots[i], value, old_sequence,
-                        15'(old_sequence + 4)));
-      else
-        check(value[14:0] == 15'(old_sequence + 4),
-              $sformatf("slot %0d read %08h with its cells dropped, sequence %04h expected", slots[i], value,
-                        15'(old_sequence + 4)));
-      if (delivered && value[14:0] == old_sequence)
-        in_window++;
-      if (!delivered)
-        landed = "before the merge's read";
-      else if (value[14:0] == old_sequence)
-        landed = "between the read and the write-back";
-      else
-        landed = "after the write-back";
-      note($sformatf("axi: slot %0d source-byte write landed %s, entry %08h", slots[i], landed, value));
+      check(value[31:15] == written[i][31:15],
+            $sformatf("%s: slot %0d read %08h after writing %08h over %08h", label, slots[i], value, data[i],
+                      before_write[i]));
+      check(value[14:0] == sequence_due,
+            $sformatf("%s dropped the merge's write-back: slot %0d read %08h, sequence %04h expected", label,
+                      slots[i], value, sequence_due));
+      if (sb.either_outcome[slots[i]] == 1)
+        dropped++;
       sb.schedule[slots[i]] = value;
       traffic.rebase(slots[i], frame + 2, value[14:0]);
     end
-    check(in_window > 0, "no source-byte write landed between the merge's read and its write-back");
+    if (strobe[2])
+      note($sformatf("axi: %0d of 16 source-byte writes landed before the merge's read", dropped));
     check(tx[0].frame <= frame + 1, "ingress reached the frame after the idle slots before the read-back");
     for (int i = 0; i < 16; i++)
-      traffic.source[slots[i]] = source_byte[i][5:0];
+      traffic.source[slots[i]] = written[i][21:16];
     wait_position(frame + 2, 130, "the frame after the race");
   endtask
 
@@ -799,7 +870,7 @@
     longint marker_frame;
     longint flap;
 
-    watchdog_ns = 150000.0;
+    watchdog_ns = 200000.0;
     make_planes(250.0, 16'h0FF0);
     set_skews(0.0, 0.0, 0.0, 25.0);
 
@@ -895,6 +966,133 @@
 
     skewed_first();
     three_lags();
+    handover_in_frame();
+    far_ahead_plane();
+    overflow_before_late_marker();
+  endtask
+
+  // Plane 2 alone and plane 0 200 ns behind it. One CTRL write at the first beat of a frame hands
+  // over to plane 0, whose marker of that frame comes after the write. The new release must start
+  // on a frame after the one plane 2 was reading.
+  task automatic handover_in_frame();
+    longint frame;
+    string  label;
+
+    note("planes: plane 2 alone, plane 0 moved 200 ns behind it");
+    disable_all();
+    tx[0].skew_ns += 50.0;
+    #(2.0 * tx[0].frame_ns);
+    sb.keep_realign = 0;
+    enable_planes(4'b0100, "planes, plane 2 alone");
+    wait_frames(1, 130, "plane 2 alone");
+
+    label = "alignment took the frame being read";
+    start_case(label);
+    frame = sb.frame + 1;
+    sb.set_mode(0, FLEX);
+    sb.present[0] = 0;
+    sb.set_mode(2, FLEX);
+    while (!(sb.frame == frame && sb.started) && !case_lost)
+      wait_core(1);
+    sb.realign = 1;
+    reg_write(12'h004, 32'b0001);
+    note($sformatf("planes: handed over from plane 2 to plane 0 at the first beat of frame %0d, now at slot %0d",
+                   frame, sb.slot));
+    wait_frames(3, 130, "plane 0 after the handover");
+    if (!case_lost)
+      check(sb.delivered_frame[0] == sb.frame && sb.delivered_frame[2] < frame + 1,
+            $sformatf("%s: plane 0 delivers from frame %0d, plane 2 until frame %0d", label, sb.delivered_frame[0],
+                      sb.delivered_frame[2]));
+    sb.set_mode(0, MEMBER);
+    sb.set_mode(2, ABSENT);
+    end_case(4'b0001);
+  endtask
+
+  // Planes 0 to 2 within 15 ns and plane 3 475 ns ahead of them. Plane 3 must be refused at every
+  // frame without keeping out plane 1, which leaves and is enabled again 1.5 frames later, or any
+  // good plane at a bring-up of all four.
+  task automatic far_ahead_plane();
+    string  label;
+    longint frame;
+
+    note("planes: planes 0 to 2 at 940, 950 and 935 ns, plane 3 at 465 ns");
+    disable_all();
+    tx[0].skew_ns = 940.0;
+    tx[1].skew_ns = 950.0;
+    tx[2].skew_ns = 935.0;
+    tx[3].skew_ns = 465.0;
+    #(2.0 * tx[0].frame_ns);
+    sb.keep_realign = 0;
+    enable_planes(4'b0111, "planes, plane 3 475 ns ahead and disabled");
+    wait_frames(1, 130, "planes 0 to 2");
+    reg_write(12'h004, 32'hF);
+    wait_frames(2, 130, "plane 3 refused");
+    expect_status(4'hF, 4'b0111, 1'b1, 1'b0, "with plane 3 475 ns ahead");
+
+    label = "far-ahead plane keeps a healthy plane out";
+    start_case(label);
+    note("planes: plane 1 disabled, enabled again 1.5 frames later");
+    sb.set_mode(1, FLEX);
+    reg_write(12'h004, 32'b1101);
+    wait_core(300);
+    sb.set_mode(1, ABSENT);
+    #(1.5 * tx[0].frame_ns - 300.0 * core_period_ns);
+    sb.set_mode(1, FLEX);
+    sb.present[1] = 0;
+    reg_write(12'h004, 32'hF);
+    frame = sb.frame;
+    while (!(sb.present[1] && sb.slot > 2) && sb.frame <= frame + 4 && !case_lost)
+      wait_position(sb.frame, sb.slot + 1, "plane 1 to join");
+    check(sb.present[1] && !case_lost, $sformatf("%s: plane 1, 15 ns from the members, did not join within four frames",
+                                                 label));
+    if (sb.present[1])
+      sb.set_mode(1, MEMBER);
+    else
+      sb.set_mode(1, ABSENT);
+    wait_frames(1, 130, "a frame after the enable");
+    expect_status(4'hF, 4'b0111, 1'b1, 1'b0, $sformatf("%s, plane 1 enabled again", label));
+    end_case(4'b0111);
+
+    note("planes: every plane enabled at once with plane 3 475 ns ahead");
+    label = "far-ahead plane keeps a healthy plane out at bring-up";
+    start_case(label);
+    disable_all();
+    enable_at(4'hF, 3, 50.0);
+    wait_settle(4'b0111, 6, label);
+    end_case(4'b0111);
+  endtask
+
+  // Planes 0, 1 and 3 within 10 ns and plane 2 660 ns behind them, refused. Credit pauses that
+  // start while release reads a frame overflow a good plane before plane 2 has written that
+  // frame's marker. The alignment that follows must start on a later frame.
+  task automatic overflow_before_late_marker();
+    int    pauses [2] = '{400, 550};
+    string label;
+
+    note("planes: planes 0, 1 and 3 at 960, 950 and 960 ns, plane 2 at 1610 ns");
+    disable_all();
+    tx[0].skew_ns = 960.0;
+    tx[1].skew_ns = 950.0;
+    tx[2].skew_ns = 1610.0;
+    tx[3].skew_ns = 960.0;
+    #(2.0 * tx[0].frame_ns);
+    sb.keep_realign = 0;
+    enable_planes(4'b1011, "planes, plane 2 660 ns behind and disabled");
+    wait_frames(1, 130, "planes 0, 1 and 3");
+    reg_write(12'h004, 32'hF);
+    wait_frames(2, 130, "plane 2 refused");
+    expect_status(4'hF, 4'b1011, 1'b1, 1'b0, "with plane 2 660 ns behind");
+
+    foreach (pauses[i]) begin
+      label = $sformatf("alignment after an overflow in a %0d-cycle pause took the frame being read", pauses[i]);
+      start_case(label);
+      expect_realign(4'hF);
+      wait_position(sb.frame + 1, 30, "the credit pause");
+      note($sformatf("planes: egress stalled %0d cycles from slot 30 of frame %0d", pauses[i], sb.frame));
+      credit_pause(pauses[i]);
+      wait_settle(4'b1011, 5, label);
+      end_case(4'b1011);
+    end
   endtask
 
   // Near markers before and between the real ones while a plane hunts. Each plane is held in
@@ -1016,9 +1214,13 @@
     bit [3:0] seen;
     sb.keep_realign = 1;
     wait_frames(frames, 130, what);
+    if (case_lost)
+      return;
     for (int p = 0; p < 4; p++)
       seen[p] = sb.delivered_frame[p] == sb.frame;
     check(seen == want, $sformatf("%s: planes %b deliver, expected %b", what, seen, want));
+    if (seen != want)
+      return;
     sb.keep_realign = 0;
     sb.realign = 0;
     for (int p = 0; p < 4; p++)
@@ -1178,6 +1380,52 @@
       counter_unsure[p][OVERFLOW] = 0;
     check_counters("resets, after the core reset");
     expect_running("after the core reset");
+
+    idle_after_alignment();
+  endtask
+
+  // Every plane disabled for two frames while the ingress goes on, and 32 slots idle in the first
+  // two frames after the enable. Each of them must take its sequence from its first good cell
+  // after the alignment and deliver again.
+  task automatic idle_after_alignment();
+    string     names [3] = '{"HEC_ERR", "SOURCE_ERR", "SEQUENCE_ERR"};
+    string     label;
+    longint    frame;
+    bit [31:0] value;
+
+    label = "slot idle in the first frame after an alignment";
+    note("resets: every plane disabled for two frames, 32 slots idle in the first two frames after the enable");
+    while (!(tx[0].word >= 300 && tx[0].word <= 600))
+      wait_core(1);
+    frame = tx[0].frame + 3;
+    for (int i = 0; i < 32; i++) begin
+      int slot;
+      slot = 16 + 7 * i;
+      for (int p = 0; p < 4; p++) begin
+        traffic.fault[eab_traffic::cell_key(p, frame, slot)] = CELL_IDLE;
+        traffic.fault[eab_traffic::cell_key(p, frame + 1, slot)] = CELL_IDLE;
+      end
+      // the ingress holds E over idle frames
+      traffic.rebase(slot, frame + 2, traffic.expected(slot, frame));
+    end
+    disable_all();
+    sb.keep_realign = 0;
+    while (!(tx[0].frame == frame - 1 && tx[0].word >= 300))
+      wait_core(1);
+    start_case(label);
+    enable_planes(4'hF, $sformatf("resets, idle slots in frames %0d and %0d", frame, frame + 1));
+    wait_position(frame + 1, 120, "the counter clear");
+    clear_counters();
+    wait_position(frame + 3, 120, "frames after the idle slots");
+    for (int p = 0; p < 4; p++)
+      for (int c = HEC_ERR; c <= SEQUENCE_ERR; c++) begin
+        reg_read(counter_address(p, c), value);
+        check(value[15:0] == 0, $sformatf("%s: %s of plane %0d read %0d on a clean stream", label,
+                                          names[c - HEC_ERR], p, value[15:0]));
+      end
+    if (!case_lost)
+      expect_running(label);
+    end_case(4'hF);
   endtask
 
   // Twenty idle words in a row, then an rx reset 12 words into the next frame. The read side sends
