@@ -1,7 +1,7 @@
 -- Release of frames across planes
 
 const
-  PLANES: 3;
+  PLANES: 4;
   DEPTH: 4;
   FRAME_LEN: 5;
   FRAME_MOD: 3;
@@ -43,6 +43,7 @@ type
     recFrame: frame_t;
     recAddr: addr_t;
     inWindow: boolean;
+    lead: timer_t;
     member: boolean;
     mayArm: boolean;
   end;
@@ -57,6 +58,10 @@ var
   timerValid: boolean;
   timerFrame: frame_t;
   timerCount: timer_t;
+  unreadValid: boolean;
+  unreadFrame: frame_t;
+  lastReadValid: boolean;
+  lastRead: frame_t;
   rpos: pos_t;
   atStart: boolean;
   reads: 0..READS;
@@ -155,6 +160,28 @@ begin
   return plane[p].recorded & plane[p].recFrame = frameOf(rpos) & plane[p].inWindow;
 end;
 
+function holdsJoinFrame(p: plane_t): boolean;
+begin
+  return plane[p].recorded & plane[p].recFrame = boundaryFrame();
+end;
+
+function membersHoldJoinFrame(): boolean;
+begin
+  return forall p: plane_t do plane[p].member -> holdsJoinFrame(p) end;
+end;
+
+-- A write ahead of every member closes the window once it is LIMIT old
+function leadClosed(): boolean;
+begin
+  return membersHoldJoinFrame() &
+         exists p: plane_t do !isundefined(plane[p].lead) & plane[p].lead = LIMIT end;
+end;
+
+function windowClosed(): boolean;
+begin
+  return timerExpired() | leadClosed();
+end;
+
 -- Check that release may read entry rpos on every member
 function readReady(): boolean;
 begin
@@ -162,8 +189,8 @@ begin
     & (forall p: plane_t do
          plane[p].member -> plane[p].count > 0 & plane[p].slots < SLOTS
        end)
-    & (!atBoundary() | timerExpired() |
-       forall p: plane_t do candidate(p) -> heldInWindow(p) end);
+    & (!atBoundary() | windowClosed() |
+       forall p: plane_t do candidate(p) -> holdsJoinFrame(p) end);
 end;
 
 -- Free a plane's buffer and record
@@ -177,6 +204,7 @@ begin
   undefine plane[p].recFrame;
   undefine plane[p].recAddr;
   undefine plane[p].inWindow;
+  undefine plane[p].lead;
 end;
 
 -- Drop a non-member's entries older than its latest marker
@@ -197,11 +225,18 @@ begin
   timerValid := false;
   undefine timerFrame;
   undefine timerCount;
+  for p: plane_t do undefine plane[p].lead; end;
 end;
 
 -- Empty every buffer and wait for a common frame
 procedure EnterAlign(outsideOnly: boolean);
 begin
+  -- keep the first frame that the old set has not read
+  if phase = RUN then
+    unreadValid := true;
+    unreadFrame := boundaryFrame();
+  end;
+
   for p: plane_t do
     plane[p].mayArm := !outsideOnly | !plane[p].member;
     plane[p].member := false;
@@ -240,6 +275,10 @@ begin
     if plane[p].member then n := n + 1; end;
   end;
 
+  if n > 0 & lastReadValid & alignFrame = lastRead then
+    error "release: alignment on a frame already read";
+  end;
+
   if n = 0 then
     cover "alignment repeated" true;
     EnterAlign(false);
@@ -251,6 +290,8 @@ begin
     undefine alignFrame;
     undefine alignTimer;
     worstSkew := memberSkew();
+    unreadValid := false;
+    undefine unreadFrame;
     for p: plane_t do
       plane[p].mayArm := true;
       if plane[p].member then undefine plane[p].recAddr; end;
@@ -267,19 +308,30 @@ begin
   end;
 end;
 
--- Start the join timer at the earliest marker write of the join frame
+-- Start the join timer at the first member's marker write of the join
+-- frame, and time a write made ahead of every member on its own
 procedure SeeMarker(p: plane_t; f: frame_t);
 begin
+  undefine plane[p].lead;
   if phase = ALIGN & alignArmed & f = alignFrame then
     plane[p].inWindow := true;
     return;
   end;
-  if boundaryKnown() & f = boundaryFrame() & !(timerValid & timerFrame = f) then
+  if !boundaryKnown() | f != boundaryFrame() then
+    plane[p].inWindow := false;
+    return;
+  end;
+  if plane[p].member & !(timerValid & timerFrame = f) then
     timerValid := true;
     timerFrame := f;
     timerCount := 0;
   end;
-  plane[p].inWindow := boundaryKnown() & f = boundaryFrame() & timerCount < LIMIT;
+  if timerValid & timerFrame = f then
+    plane[p].inWindow := timerCount < LIMIT & !leadClosed();
+  else
+    plane[p].inWindow := true;
+    plane[p].lead := 0;
+  end;
 end;
 
 -- Handle a message in release
@@ -289,7 +341,9 @@ begin
   case ALIGN:
     switch m
     case MARKER:
-      if !alignArmed & mayArm(p) then
+      cover "marker of a frame already read refused"
+        !alignArmed & mayArm(p) & unreadValid & (f + 1) % FRAME_MOD = unreadFrame;
+      if !alignArmed & mayArm(p) & !(unreadValid & (f + 1) % FRAME_MOD = unreadFrame) then
         alignArmed := true;
         alignFrame := f;
         alignTimer := 0;
@@ -324,6 +378,7 @@ begin
         error "release: overflow within the usable skew and tolerated pause";
       end;
       cover "overflow" true;
+      cover "member overflow before its first read" atStart;
       EnterAlign(false);
     case JOIN:
       if !candidate(p) | !heldInWindow(p) then
@@ -361,7 +416,7 @@ begin
   end;
 end;
 
-ruleset l0: lag_t; l1: lag_t; l2: lag_t; last: boolean; off: 0..PLANES do
+ruleset l0: lag_t; l1: lag_t; l2: lag_t; l3: lag_t; off: 0..PLANES do
   startstate "start"
   var low: lag_t; gap: lag_t;
   begin
@@ -369,10 +424,14 @@ ruleset l0: lag_t; l1: lag_t; l2: lag_t; last: boolean; off: 0..PLANES do
       switch p
       case 0: plane[p].lag := l0;
       case 1: plane[p].lag := l1;
-      else plane[p].lag := l2;
+      case 2: plane[p].lag := l2;
+      else plane[p].lag := l3;
       end;
-      plane[p].bad := last & p = PLANES - 1;
+      plane[p].bad := p = PLANES - 1;
     end;
+
+    -- The last plane is the bad one. Runs that start with it disabled have
+    -- three good planes, so runs without a bad plane are covered too.
 
     -- keep good planes within the skew and the bad one outside every window
     low := FRAME_LEN - 1;
@@ -395,6 +454,20 @@ ruleset l0: lag_t; l1: lag_t; l2: lag_t; last: boolean; off: 0..PLANES do
       end;
     end;
 
+    -- Take the good planes in lag order, and disable only the first of
+    -- good planes with one lag, because they are alike. Keep every lag
+    -- within LIMIT + 1 of the earliest plane.
+    for p: plane_t do
+      assume "lags within LIMIT + 1" plane[p].lag <= LIMIT + 1;
+      for q: plane_t do
+        if p < q & !plane[p].bad & !plane[q].bad then
+          assume "good planes in lag order" plane[p].lag <= plane[q].lag;
+        end;
+      end;
+    end;
+    assume "first of alike planes disabled"
+      off = PLANES | off = 0 | plane[off].bad | plane[off - 1].lag != plane[off].lag;
+
     for p: plane_t do
       plane[p].eligible := p != off;
       plane[p].synced := false;
@@ -405,11 +478,15 @@ ruleset l0: lag_t; l1: lag_t; l2: lag_t; last: boolean; off: 0..PLANES do
       plane[p].member := false;
     end;
     now := 0;
+    phase := ALIGN;
+    unreadValid := false;
+    lastReadValid := false;
     EnterAlign(false);
     reads := 0;
     room := true;
     recover := 0;
-    toggles := 0;
+    -- change eligibility only in runs that start with a plane disabled
+    if off = PLANES then toggles := TOGGLES; else toggles := 0; end;
     justRead := false;
     for p: plane_t do
       if plane[p].eligible then Deliver(p); end;
@@ -458,6 +535,12 @@ ruleset p: plane_t do
 
       -- record the marker at the write of entry 0
       if indexOf(x) = 0 then
+        -- Forget the last frame read once a plane is two frames past it,
+        -- because frame numbers wrap after three frames
+        if lastReadValid & f = (lastRead + 2) % FRAME_MOD then
+          lastReadValid := false;
+          undefine lastRead;
+        end;
         plane[p].recorded := true;
         plane[p].recFrame := f;
         if !plane[p].member then
@@ -499,6 +582,9 @@ begin
   if missed & 2 * memberCount() < eligibleCount() then
     Receive(REALIGN, 0, 0);
   else
+    lastReadValid := true;
+    lastRead := frameOf(rpos);
+
     for p: plane_t do
       if plane[p].member then
         if isundefined(plane[p].mem[plane[p].raddr]) then
@@ -592,6 +678,18 @@ ruleset next: boolean do
 
     if timerValid & timerCount < LIMIT then
       timerCount := timerCount + 1;
+    end;
+
+    -- drop a write ahead of the members once a member is LIMIT behind it
+    for p: plane_t do
+      if !isundefined(plane[p].lead) then
+        if plane[p].lead < LIMIT then plane[p].lead := plane[p].lead + 1; end;
+        if plane[p].lead = LIMIT & phase = RUN & !membersHoldJoinFrame() then
+          cover "write ahead of the members dropped" true;
+          plane[p].inWindow := false;
+          undefine plane[p].lead;
+        end;
+      end;
     end;
 
     if phase = ALIGN & alignArmed then

@@ -3,26 +3,28 @@
 const
   SLOTS: 2;
   SEQ: 4;
-  SOURCES: 2;
+  BYTES: 3;
   INTERVAL: 4;
   WAIT_MAX: 3;
-  GROUPS: 3 + SEQ;
+  GROUPS: 2 + SEQ;
   MERGE_CHOICES: 1 + 2 * GROUPS;
-  AXI_CHOICES: 1 + SLOTS + SLOTS * SOURCES * SEQ + SLOTS * SOURCES;
+  WRITE_CHOICES: 27;
+  AXI_CHOICES: 1 + SLOTS + SLOTS * WRITE_CHOICES;
 
 type
   slot_t: 0..SLOTS-1;
   seq_t: 0..SEQ-1;
-  source_t: 0..SOURCES-1;
+  byte_t: 0..BYTES-1;
+  bit_t: 0..1;
   gap_t: 0..INTERVAL;
   wait_t: 0..WAIT_MAX + 1;
 
-  word_t: record
-    source: source_t;
-    seq: seq_t;
-  end;
+  -- Bytes 0 and 1 hold one bit each of E (bits [14:0] span two bytes), and
+  -- byte 2 is the source byte, which the write-back does not own.
+  word_t: array [byte_t] of bit_t;
+  mask_t: array [byte_t] of boolean;
 
-  group_t: enum { IDLE, CELLS, NO_GOOD, BASE };
+  group_t: enum { IDLE, CELLS, BASE };
   request_t: enum { NONE, READ, WRITE, PARTIAL };
 
   stage_t: record
@@ -31,6 +33,10 @@ type
     group: group_t;
     base: seq_t;
     resync: boolean;
+    takes: boolean;
+    ghostTakes: boolean;
+    stale: boolean;
+    axiBytes: mask_t;
     data: word_t;
   end;
 
@@ -42,21 +48,39 @@ var
   read: stage_t;
   fetched: stage_t;
   compared: stage_t;
-  pendingValid: boolean;
-  pendingSlot: slot_t;
-  axiAfterRead: boolean;
   gap: gap_t;
   nextSlot: slot_t;
   resync: boolean;
 
+  -- schedule side: pending slot, AXI bytes since the merge's read, and
+  -- whether each slot has taken its E since the last alignment
+  pendingSlot: slot_t;
+  pendingStrobe: mask_t;
+  pendingBytes: word_t;
+  taken: array [slot_t] of boolean;
+  ghostTaken: array [slot_t] of boolean;
+
   -- AXI slave, one request at a time
   request: request_t;
   requestSlot: slot_t;
+  requestStrobe: mask_t;
   requestData: word_t;
   modifyStarted: boolean;
   modifyData: word_t;
   waited: wait_t;
   parity: boolean;
+
+-- Tell whether a write choice strobes the source byte with only one of
+-- the sequence bytes. Those strobes add nothing to the byte rule.
+function mixedWithSource(index: 0..WRITE_CHOICES-1): boolean;
+begin
+  return index / 9 > 0 & ((index % 3 = 0) != ((index / 3) % 3 = 0));
+end;
+
+function seqOf(w: word_t): seq_t;
+begin
+  return w[1] * 2 + w[0];
+end;
 
 procedure ClearStage(var s: stage_t);
 begin
@@ -64,10 +88,25 @@ begin
   s.valid := false;
 end;
 
+procedure ClearMask(var m: mask_t);
+begin
+  for b: byte_t do m[b] := false; end;
+end;
+
+-- Clear the pending bytes. The RTL keeps them until the next merge read,
+-- but no one looks at them after the write-back, and clearing them there
+-- keeps the state space small.
+procedure ClearPending();
+begin
+  pendingSlot := 0;
+  ClearMask(pendingStrobe);
+  for b: byte_t do pendingBytes[b] := 0; end;
+end;
+
 -- Decide whether a group is written back, and with what
 function writesBack(s: stage_t): boolean;
 begin
-  if s.resync then
+  if s.takes then
     return s.group = BASE;
   else
     return s.group != IDLE;
@@ -76,10 +115,10 @@ end;
 
 function nextSeq(s: stage_t): seq_t;
 begin
-  if s.resync then
+  if s.takes then
     return (s.base + 1) % SEQ;
   else
-    return (s.data.seq + 1) % SEQ;
+    return (seqOf(s.data) + 1) % SEQ;
   end;
 end;
 
@@ -87,41 +126,84 @@ procedure FinishRequest();
 begin
   request := NONE;
   undefine requestSlot;
+  undefine requestStrobe;
   undefine requestData;
   undefine modifyStarted;
   undefine modifyData;
   undefine waited;
 end;
 
--- Update the expected value for an AXI write to slot k
-procedure ExpectAxi(k: slot_t; source: source_t; seq: seq_t; whole: boolean);
+-- Keep the word read by a partial write. Its strobed bytes are replaced
+-- when it lands, so they are cleared to keep the state space small.
+procedure KeepUnstrobed(w: word_t);
 begin
-  expected[k].source := source;
-  if whole then expected[k].seq := seq; end;
-end;
-
--- Mark an AXI write between the merge's read and write-back
-procedure AxiMeetsMerge(k: slot_t);
-begin
-  if read.valid & read.slot = k | fetched.valid & fetched.slot = k | compared.valid & compared.slot = k then
-    axiAfterRead := true;
+  for b: byte_t do
+    if requestStrobe[b] then
+      modifyData[b] := 0;
+    else
+      modifyData[b] := w[b];
+    end;
   end;
 end;
 
-ruleset s0: source_t; q0: seq_t; s1: source_t; q1: seq_t do
+-- Land an AXI write of the strobed bytes in the SRAM word w
+procedure LandAxi(var w: word_t; base: word_t);
+begin
+  for b: byte_t do
+    if requestStrobe[b] then
+      w[b] := requestData[b];
+    else
+      w[b] := base[b];
+    end;
+  end;
+
+  -- the rule: a write changes only the bytes it strobes
+  for b: byte_t do
+    if requestStrobe[b] then expected[requestSlot][b] := requestData[b]; end;
+  end;
+
+  -- note the bytes for a write-back still to come
+  if read.valid & read.slot = requestSlot then
+    for b: byte_t do read.axiBytes[b] := read.axiBytes[b] | requestStrobe[b]; end;
+  end;
+  if fetched.valid & fetched.slot = requestSlot then
+    for b: byte_t do fetched.axiBytes[b] := fetched.axiBytes[b] | requestStrobe[b]; end;
+  end;
+  if compared.valid & compared.slot = requestSlot then
+    for b: byte_t do compared.axiBytes[b] := compared.axiBytes[b] | requestStrobe[b]; end;
+  end;
+
+  -- keep the bytes of the pending slot, as the RTL does
+  if (read.valid | fetched.valid | compared.valid) & requestSlot = pendingSlot then
+    for b: byte_t do
+      if requestStrobe[b] then
+        pendingStrobe[b] := true;
+        pendingBytes[b] := requestData[b];
+      end;
+    end;
+  end;
+end;
+
+ruleset w0: 0..7; w1: 0..7; t0: boolean; t1: boolean do
   startstate "start"
+  var weight: 1..8;
   begin
-    sram[0].source := s0;
-    sram[0].seq := q0;
-    sram[1].source := s1;
-    sram[1].seq := q1;
+    weight := 1;
+    for b: byte_t do
+      sram[0][b] := (w0 / weight) % 2;
+      sram[1][b] := (w1 / weight) % 2;
+      weight := weight * 2;
+    end;
     expected := sram;
+
+    -- the taken bits start in any state, because they have no reset
+    taken[0] := t0;
+    taken[1] := t1;
+    for k: slot_t do ghostTaken[k] := false; end;
     ClearStage(read);
     ClearStage(fetched);
     ClearStage(compared);
-    pendingValid := false;
-    undefine pendingSlot;
-    axiAfterRead := false;
+    ClearPending();
     gap := 0;
     nextSlot := 0;
     resync := true;
@@ -133,12 +215,14 @@ endruleset;
 -- Step one clk_core cycle
 ruleset choice: 0..MERGE_CHOICES-1; access: 0..AXI_CHOICES-1 do
   rule "cycle"
-    (choice > 0 -> gap = 0 & (choice > GROUPS -> nextSlot = 0))
+    (choice > 0 -> gap = 0)
     & (access > 0 -> request = NONE & parity)
+    & (access > SLOTS -> !mixedWithSource((access - 1 - SLOTS) % WRITE_CHOICES))
   ==>
   var portBusy: boolean; last: boolean; start: boolean; realign: boolean;
       group: group_t; base: seq_t; kind: request_t; slot: slot_t;
-      source: source_t; seq: seq_t; index: 0..AXI_CHOICES;
+      strobe: mask_t; data: word_t; index: 0..AXI_CHOICES; digit: 0..2;
+      weight: 1..WRITE_CHOICES; word: word_t; next: seq_t; full: boolean;
   begin
     -- decode the merge and AXI choices
     start := choice > 0;
@@ -150,60 +234,105 @@ ruleset choice: 0..MERGE_CHOICES-1; access: 0..AXI_CHOICES-1 do
       switch index
       case 0: group := IDLE;
       case 1: group := CELLS;
-      case 2: group := NO_GOOD;
       else
         group := BASE;
-        base := index - 3;
+        base := index - 2;
       end;
     end;
     slot := 0;
-    source := 0;
-    seq := 0;
+    ClearMask(strobe);
+    for b: byte_t do data[b] := 0; end;
+    full := true;
     if access = 0 then
       kind := NONE;
     elsif access <= SLOTS then
       kind := READ;
       slot := access - 1;
-    elsif access <= SLOTS + SLOTS * SOURCES * SEQ then
-      kind := WRITE;
-      index := access - 1 - SLOTS;
-      slot := index / (SOURCES * SEQ);
-      source := (index / SEQ) % SOURCES;
-      seq := index % SEQ;
     else
-      kind := PARTIAL;
-      index := access - 1 - SLOTS - SLOTS * SOURCES * SEQ;
-      slot := index / SOURCES;
-      source := index % SOURCES;
+      -- each byte is left alone, or written with 0 or 1
+      index := access - 1 - SLOTS;
+      slot := index / WRITE_CHOICES;
+      index := index % WRITE_CHOICES;
+      weight := 1;
+      for b: byte_t do
+        digit := (index / weight) % 3;
+        strobe[b] := digit > 0;
+        if digit = 2 then data[b] := 1; end;
+        full := full & strobe[b];
+        weight := weight * 3;
+      end;
+      if full then kind := WRITE; else kind := PARTIAL; end;
     end;
 
     portBusy := false;
 
-    -- write back the compared group
+    -- write back the compared group, with the bytes AXI wrote since the read
     if compared.valid & writesBack(compared) then
       portBusy := true;
-      if pendingValid & pendingSlot = compared.slot then
-        if axiAfterRead then
-          error "merge: write-back over a later AXI write";
+      next := nextSeq(compared);
+      word := compared.data;
+      word[0] := next % 2;
+      word[1] := next / 2;
+      cover "write-back keeps the bytes of a later AXI write"
+        pendingStrobe[0] | pendingStrobe[1] | pendingStrobe[2];
+      cover "write-back keeps E+4 beside a later sequence byte"
+        pendingStrobe[0] != pendingStrobe[1];
+      for b: byte_t do
+        if pendingStrobe[b] then word[b] := pendingBytes[b]; end;
+      end;
+      sram[compared.slot] := word;
+
+      -- the rule: E+4 stands in every byte that no AXI write took
+      for b: byte_t do
+        if b < 2 & !compared.axiBytes[b] then
+          expected[compared.slot][b] := word[b];
         end;
-        sram[compared.slot].source := compared.data.source;
-        sram[compared.slot].seq := nextSeq(compared);
-        expected[compared.slot].seq := nextSeq(compared);
-      elsif !axiAfterRead then
-        error "merge: write-back dropped with no AXI write";
-      else
-        cover "write-back dropped for an AXI write" true;
+      end;
+
+      -- a partial write that has read the slot writes over this word
+      if request = PARTIAL & modifyStarted & requestSlot = compared.slot then
+        cover "write-back between the two cycles of a partial write" true;
+        KeepUnstrobed(word);
       end;
     end;
     if compared.valid then
-      pendingValid := false;
-      undefine pendingSlot;
-      axiAfterRead := false;
+      ClearPending();
+      if compared.takes then
+        taken[compared.slot] := writesBack(compared);
+      end;
+      if compared.ghostTakes & !compared.stale & compared.group = BASE then
+        ghostTaken[compared.slot] := true;
+      end;
     end;
 
-    -- advance the compare stage
+    -- advance the compare stage, reading the taken bit on the way
     compared := fetched;
     fetched := read;
+    if fetched.valid then
+      fetched.takes := fetched.resync | !taken[fetched.slot];
+      if fetched.takes != fetched.ghostTakes then
+        error "merge: slot takes E from the cells against the rule";
+      end;
+      cover "slot takes E from the cells after the first frame"
+        fetched.takes & !fetched.resync & fetched.group = BASE;
+
+      -- Drop what the write-back will not use. A base counts only when E
+      -- is taken from the cells, and the bits of E read only when it is not.
+      if !fetched.takes & fetched.group = BASE then
+        fetched.group := CELLS;
+        fetched.base := 0;
+      end;
+      if fetched.takes & fetched.group = CELLS then
+        fetched.group := IDLE;
+      end;
+      if fetched.takes then
+        fetched.data[0] := 0;
+        fetched.data[1] := 0;
+      end;
+      if !writesBack(fetched) then
+        for b: byte_t do fetched.data[b] := 0; end;
+      end;
+    end;
     ClearStage(read);
 
     -- start a slot with a schedule read
@@ -212,16 +341,24 @@ ruleset choice: 0..MERGE_CHOICES-1; access: 0..AXI_CHOICES-1 do
         error "merge: schedule read meets a write-back";
       end;
       portBusy := true;
-      if realign then resync := true; end;
+      if realign then
+        cover "alignment in the middle of a frame" nextSlot != 0;
+        resync := true;
+        nextSlot := 0;
+        for k: slot_t do ghostTaken[k] := false; end;
+        if fetched.valid & fetched.ghostTakes & fetched.group = BASE then fetched.stale := true; end;
+        if compared.valid & compared.ghostTakes & compared.group = BASE then compared.stale := true; end;
+      end;
       read.valid := true;
       read.slot := nextSlot;
       read.group := group;
       read.base := base;
       read.resync := resync;
+      read.ghostTakes := resync | !ghostTaken[nextSlot];
+      read.stale := false;
+      ClearMask(read.axiBytes);
       read.data := sram[nextSlot];
-      pendingValid := true;
       pendingSlot := nextSlot;
-      axiAfterRead := false;
       last := nextSlot = SLOTS - 1;
       nextSlot := (nextSlot + 1) % SLOTS;
       if last then resync := false; end;
@@ -243,27 +380,15 @@ ruleset choice: 0..MERGE_CHOICES-1; access: 0..AXI_CHOICES-1 do
             compared.valid & compared.slot = requestSlot & writesBack(compared);
           FinishRequest();
         case WRITE:
-          sram[requestSlot] := requestData;
-          ExpectAxi(requestSlot, requestData.source, requestData.seq, true);
-          AxiMeetsMerge(requestSlot);
-          if pendingValid & pendingSlot = requestSlot then pendingValid := false; end;
+          LandAxi(sram[requestSlot], sram[requestSlot]);
           FinishRequest();
         case PARTIAL:
           if !modifyStarted then
             modifyStarted := true;
-            modifyData := sram[requestSlot];
-            modifyData.source := requestData.source;
-
-            -- Clear the pending bit at the read too. A write-back between this
-            -- read and the write would otherwise be overwritten with stale bits.
-            AxiMeetsMerge(requestSlot);
-            if pendingValid & pendingSlot = requestSlot then pendingValid := false; end;
+            KeepUnstrobed(sram[requestSlot]);
           else
             cover "partial write in a resynchronization frame" resync;
-            sram[requestSlot] := modifyData;
-            ExpectAxi(requestSlot, requestData.source, 0, false);
-            AxiMeetsMerge(requestSlot);
-            if pendingValid & pendingSlot = requestSlot then pendingValid := false; end;
+            LandAxi(sram[requestSlot], modifyData);
             FinishRequest();
           end;
         end;
@@ -280,8 +405,8 @@ ruleset choice: 0..MERGE_CHOICES-1; access: 0..AXI_CHOICES-1 do
     if kind != NONE then
       request := kind;
       requestSlot := slot;
-      requestData.source := source;
-      requestData.seq := seq;
+      requestStrobe := strobe;
+      requestData := data;
       waited := 0;
       if kind = PARTIAL then
         modifyStarted := false;

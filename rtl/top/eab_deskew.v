@@ -13,9 +13,10 @@ module eab_deskew (
     input  wire         lnk_marker,
     input  wire         lnk_first,
 
-    // commands from release
+    // commands and release set membership from release
     input  wire         read_strobe,
     input  wire         clear,
+    input  wire         member,
 
     // marker record and fill state to release
     output wire         marker_write,
@@ -58,6 +59,7 @@ module eab_deskew (
     reg  [7:0]   write_pointer;
     reg  [7:0]   read_pointer;
     reg          reading;
+    wire         read_started;
     reg          record_valid;
     reg  [15:0]  frame;
     wire         wrapped;
@@ -148,10 +150,14 @@ module eab_deskew (
         end
     end
 
-    // Write the head entry unless a read holds the port
+    // Write the head entry unless a read holds the port. A member counts as
+    // read from the start of release, so it overflows rather than drop its
+    // record while release holds its first read.
+    assign read_started = reading || member;
+
     assign wrapped   = write_pointer[6:0] == read_pointer[6:0]
                     && write_pointer[7] != read_pointer[7];
-    assign full      = reading && wrapped;
+    assign full      = read_started && wrapped;
     assign drop      = head_valid && full;
     assign write_now = head_valid && !full && !read_command;
 
@@ -175,7 +181,7 @@ module eab_deskew (
             record_valid <= 1'b0;
         else if (marker_write)
             record_valid <= 1'b1;
-        else if (clear || (wrapped && !reading))
+        else if (clear || (wrapped && !read_started))
             record_valid <= 1'b0;
     end
 
@@ -190,7 +196,7 @@ module eab_deskew (
         end else if (read_strobe) begin
             read_pointer <= read_pointer + 8'd1;
             reading      <= 1'b1;
-        end else if (marker_write && !reading) begin
+        end else if (marker_write && !read_started) begin
             read_pointer <= write_pointer;
         end
     end
@@ -202,9 +208,9 @@ module eab_deskew (
             overflow <= drop;
     end
 
-    // A plane not yet read loses its record once 128 entries follow it,
-    // because the next write overwrites the frame's first entry.
-    assign marker_written = record_valid && !(wrapped && !reading);
+    // A plane outside the release set loses its record once 128 entries
+    // follow it, because the next write overwrites the frame's first entry.
+    assign marker_written = record_valid && !(wrapped && !read_started);
     assign frame_number   = frame;
     assign entry_ready    = (read_pointer != write_pointer) || write_now;
     assign overflow_event = overflow;

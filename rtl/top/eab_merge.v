@@ -18,8 +18,10 @@ module eab_merge (
 
     // schedule entry and write-back
     input  wire [31:0]   schedule_data,
+    input  wire          schedule_resync,
     output wire          writeback_valid,
     output wire [31:0]   writeback_data,
+    output wire          writeback_resync,
 
     // credits
     input  wire [5:0]    credit_count,
@@ -43,6 +45,7 @@ module eab_merge (
 
     wire         entry0_arrives;
     wire         entry1_arrives;
+    wire         resync;
 
     // header fields of entry 0, per plane
     wire [3:0]   cell_valid;
@@ -67,6 +70,7 @@ module eab_merge (
     reg  [3:0]   check_in_range;
     reg  [7:0]   key;
     reg          writeback_register;
+    reg          writeback_base;
     reg  [31:0]  writeback_word;
     reg  [1023:0] staged_entry0;
     wire [3:0]   check_good;
@@ -93,6 +97,10 @@ module eab_merge (
 
     assign entry0_arrives = tag_valid && !tag_entry;
     assign entry1_arrives = tag_valid && tag_entry;
+
+    // Take E from the cells in the first frame after an alignment, and in
+    // any later frame until the slot has had a good cell
+    assign resync = tag_resync || schedule_resync;
 
     // Check each header as entry 0 arrives
     genvar plane;
@@ -140,18 +148,20 @@ module eab_merge (
                        | ({13{base_first[3]}} & base_next[51:39]);
 
     assign schedule_next = schedule_data[14:2] + 13'd1;
-    assign in_range      = tag_resync ? resync_in_range : schedule_in_range;
+    assign in_range      = resync ? resync_in_range : schedule_in_range;
 
     // Register the checks and the write-back
     always @(posedge clk) begin
         if (!rst_n) begin
             check_valid        <= 1'b0;
             writeback_register <= 1'b0;
+            writeback_base     <= 1'b0;
         end else begin
-            check_valid <= entry0_arrives;
+            check_valid    <= entry0_arrives;
+            writeback_base <= entry0_arrives && resync;
             if (!entry0_arrives)
                 writeback_register <= 1'b0;
-            else if (tag_resync)
+            else if (resync)
                 writeback_register <= base_ok != 4'b0000;
             else
                 writeback_register <= (tag_member & cell_valid) != 4'b0000;
@@ -167,14 +177,15 @@ module eab_merge (
             check_in_range   <= in_range;
             key              <= key_now;
             staged_entry0    <= read_data;
-            writeback_word   <= tag_resync
+            writeback_word   <= resync
                               ? {schedule_data[31:15], resync_next, 2'b00}
                               : {schedule_data[31:15], schedule_next, schedule_data[1:0]};
         end
     end
 
-    assign writeback_valid = writeback_register;
-    assign writeback_data  = writeback_word;
+    assign writeback_valid  = writeback_register;
+    assign writeback_data   = writeback_word;
+    assign writeback_resync = writeback_base;
 
     // Sort out good cells and count the others
     assign check_good = check_member & check_cell_valid & check_hec_ok & check_source_ok & check_in_range;

@@ -60,6 +60,9 @@ module eab_release (
     reg  [8:0]  align_timer;
     reg  [3:0]  counted;
     reg  [3:0]  excluded;
+    reg  [15:0] unread_frame;
+    reg         unread_valid;
+    reg  [3:0]  behind;
 
     // join frame and its timer
     reg  [15:0] join_frame;
@@ -68,6 +71,7 @@ module eab_release (
     reg  [8:0]  join_timer;
     reg  [3:0]  join_recorded;
     reg  [3:0]  join_in_window;
+    reg  [3:0]  join_early;
 
     // boundary verdict, registered from the previous cycle
     reg         verdict_tried;
@@ -108,7 +112,13 @@ module eab_release (
     wire        join_start;
     wire        join_open;
     wire        join_expired;
+    wire [3:0]  early_write;
+    wire [3:0]  lead_expired;
+    wire [3:0]  early_late;
+    wire        lead_closed;
+    wire        window_closed;
     wire [3:0]  tried;
+    wire [3:0]  waited;
     wire [3:0]  held;
     wire        members_recorded;
     wire        members_in_window;
@@ -157,16 +167,55 @@ module eab_release (
     genvar plane;
     generate
         for (plane = 0; plane < 4; plane = plane + 1) begin : g_plane
+            wire [15:0] unread_distance;
+            reg  [8:0]  lead_timer;
+
             assign is_candidate[plane] = frame_number[16*plane+15:16*plane] == candidate_frame;
             assign is_join[plane]      = frame_number[16*plane+15:16*plane] == join_frame;
             assign is_armed[plane]     = frame_number[16*plane+15:16*plane] == arm_frame;
+
+            // Mark a frame among the 32 before the first unread frame. The
+            // frame number is steady for some cycles before the marker
+            // write, so the registered test is valid with marker_seen.
+            assign unread_distance = frame_number[16*plane+15:16*plane] - unread_frame;
+
+            always @(posedge clk) begin
+                if (!rst_n)
+                    behind[plane] <= 1'b0;
+                else
+                    behind[plane] <= unread_valid && unread_distance[15:5] == 11'h7FF;
+            end
+
+            // Time a marker write of the join frame made ahead of every member
+            always @(posedge clk) begin
+                if (!rst_n || restart || join_read || !join_known)
+                    lead_timer <= 9'd0;
+                else if (early_write[plane])
+                    lead_timer <= 9'd1;
+                else if (lead_timer != 9'd0 && lead_timer != TIMER_LIMIT)
+                    lead_timer <= lead_timer + 9'd1;
+            end
+
+            assign lead_expired[plane] = lead_timer == TIMER_LIMIT;
         end
     endgenerate
 
-    // Arm the candidate at the first marker write by an eligible plane,
-    // only from outside the old set after a realignment for a larger set
+    // Keep the first frame that the old set has not read. A new alignment
+    // never takes a frame before it, so no frame leaves twice.
+    always @(posedge clk) begin
+        if (!rst_n || start) begin
+            unread_valid <= 1'b0;
+        end else if (restart && run) begin
+            unread_valid <= 1'b1;
+            unread_frame <= join_frame;
+        end
+    end
+
+    // Arm the candidate at the first marker write by an eligible plane of a
+    // frame not yet read, only from outside the old set after a realignment
+    // for a larger set
     assign may_arm = ~excluded | {4{(eligible & ~excluded) == 4'b0000}};
-    assign arm_set = marker_seen & eligible & may_arm;
+    assign arm_set = marker_seen & eligible & may_arm & ~behind;
     assign arm     = !run && !candidate_valid && arm_set != 4'b0000;
 
     assign arm_first[0] = arm_set[0];
@@ -208,14 +257,22 @@ module eab_release (
                     && ((eligible & ~align_set) == 4'b0000 || align_expired);
     assign abandon   = !run && candidate_valid && align_expired && align_set == 4'b0000;
 
-    // Time the join frame from its first marker write by a member or an
-    // eligible plane. Writes of other frames never touch the timer.
+    // Time the join frame from its first marker write by a member. Writes
+    // of other frames never touch the timer.
     assign join_known   = run || join_loaded;
     assign join_start   = join_known && !join_active
-                       && (marker_seen & (eligible | members) & is_join) != 4'b0000;
+                       && (marker_seen & members_now & is_join) != 4'b0000;
     assign join_expired = join_timer == TIMER_LIMIT;
-    assign join_open    = join_start || (join_active && !join_expired);
     assign join_read    = issue && boundary;
+
+    // A write ahead of every member stays in window only while every member
+    // writes within the limit after it. Once the members are all in, the
+    // earliest such write also closes the window for later writes.
+    assign early_write   = marker_seen & is_join & {4{join_known && !join_active && !join_start}};
+    assign early_late    = join_early & lead_expired & {4{!members_recorded}};
+    assign lead_closed   = (join_early & lead_expired) != 4'b0000 && members_recorded;
+    assign window_closed = join_expired || lead_closed;
+    assign join_open     = (join_start || join_active) && !window_closed;
 
     always @(posedge clk) begin
         if (!rst_n || restart || join_read || !join_known) begin
@@ -234,14 +291,19 @@ module eab_release (
         if (!rst_n || restart || join_read || !join_known) begin
             join_recorded  <= 4'b0000;
             join_in_window <= 4'b0000;
+            join_early     <= 4'b0000;
         end else begin
             join_recorded  <= (join_recorded & ~marker_seen) | (marker_seen & is_join);
-            join_in_window <= (join_in_window & ~marker_seen) | (marker_seen & is_join & {4{join_open}});
+            join_in_window <= (join_in_window & ~marker_seen & ~early_late)
+                            | (marker_seen & is_join & {4{join_open}}) | early_write;
+            join_early     <= (join_early & ~marker_seen & ~early_late) | early_write;
         end
     end
 
-    // Judge the next join frame a cycle ahead of its read
+    // Judge the next join frame a cycle ahead of its read. Wait only for a
+    // tried plane that has not written the join frame yet.
     assign tried             = eligible & ~members & marker_since;
+    assign waited            = tried & ~join_recorded;
     assign held              = tried & join_in_window & marker_written;
     assign members_recorded  = (members_now & ~join_recorded) == 4'b0000;
     assign members_in_window = (members_now & ~join_in_window) == 4'b0000;
@@ -260,7 +322,7 @@ module eab_release (
             verdict_join    <= 4'b0000;
         end else begin
             verdict_tried   <= tried != 4'b0000;
-            verdict_hold    <= !members_recorded || ((tried & ~held) != 4'b0000 && !join_expired);
+            verdict_hold    <= !members_recorded || (waited != 4'b0000 && !window_closed);
             verdict_realign <= (tried & ~admitted) != 4'b0000 && few_members && many_eligible;
             verdict_join    <= admitted;
         end

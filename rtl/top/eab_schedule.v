@@ -11,9 +11,11 @@ module eab_schedule (
     // merge write-back
     input  wire        writeback_valid,
     input  wire [31:0] writeback_data,
+    input  wire        writeback_resync,
 
     // registered schedule entry to the merge
     output wire [31:0] schedule_data,
+    output wire        schedule_resync,
 
     // configuration access, four-phase handshake
     input  wire        cfg_request,
@@ -28,9 +30,12 @@ module eab_schedule (
     reg         merge_read;
     reg  [7:0]  merge_slot;
     reg         read_delay;
-    reg         pending_valid;
     reg  [7:0]  pending_slot;
+    reg  [3:0]  pending_strobe;
+    reg  [31:0] pending_bytes;
     reg  [31:0] entry_register;
+    reg         entry_resync;
+    reg  [255:0] base_taken;
 
     reg         acknowledge;
     reg         access_busy;
@@ -40,8 +45,10 @@ module eab_schedule (
     wire        merge_busy_now;
     wire        access_start;
     wire        partial_write;
-    wire        cfg_touch;
-    wire        writeback_now;
+    wire        write_lands;
+    wire        cfg_pending;
+    wire        absorb_writeback;
+    wire [31:0] writeback_word;
     wire [31:0] old_data;
     wire [31:0] merged_data;
 
@@ -68,8 +75,7 @@ module eab_schedule (
     end
 
     // Find free cycles for a configuration access. A partial write reads
-    // and writes in any two free cycles, and each of the two clears the
-    // pending bit of its slot, so a write-back never lands between them.
+    // and writes in any two free cycles.
     // No access starts in a reset cycle, because its acknowledge would be
     // lost and the slave would answer SLVERR for a write that landed.
     assign full_write     = cfg_write && cfg_write_strobe == 4'b1111;
@@ -81,7 +87,8 @@ module eab_schedule (
                          && !access_merge
                          && !merge_busy_now;
     assign partial_write  = rst_n && access_merge && !merge_busy_now;
-    assign cfg_touch      = (access_start && cfg_write) || partial_write;
+    assign write_lands    = (access_start && full_write) || partial_write;
+    assign cfg_pending    = cfg_slot == pending_slot;
 
     // Track the slot between the merge read and its write-back
     always @(posedge clk) begin
@@ -89,22 +96,35 @@ module eab_schedule (
             pending_slot <= merge_slot;
     end
 
+    // Keep the bytes that AXI writes to the pending slot after the merge's
+    // read. The macro has no write mask and the write-back carries the
+    // whole word that the merge read, so these bytes replace the read ones
+    // to keep them from being undone.
     always @(posedge clk) begin
-        if (!rst_n)
-            pending_valid <= 1'b0;
-        else if (merge_read)
-            pending_valid <= 1'b1;
-        else if (cfg_touch && cfg_slot == pending_slot)
-            pending_valid <= 1'b0;
+        if (!rst_n || merge_read)
+            pending_strobe <= 4'b0000;
+        else if (write_lands && cfg_pending)
+            pending_strobe <= pending_strobe | cfg_write_strobe;
     end
 
-    assign writeback_now = writeback_valid && pending_valid;
+    genvar byte_index;
+    generate
+        for (byte_index = 0; byte_index < 4; byte_index = byte_index + 1) begin : g_pending
+            always @(posedge clk) begin
+                if (write_lands && cfg_pending && cfg_write_strobe[byte_index])
+                    pending_bytes[8*byte_index+7:8*byte_index] <= cfg_write_data[8*byte_index+7:8*byte_index];
+            end
+
+            assign writeback_word[8*byte_index+7:8*byte_index] = pending_strobe[byte_index]
+                                                                ? pending_bytes[8*byte_index+7:8*byte_index]
+                                                                : writeback_data[8*byte_index+7:8*byte_index];
+        end
+    endgenerate
 
     // Merge the strobed bytes over the word read, straight from the macro
     // in the cycle after the read or from its copy later
     assign old_data = access_busy ? sram_read_data : access_register;
 
-    genvar byte_index;
     generate
         for (byte_index = 0; byte_index < 4; byte_index = byte_index + 1) begin : g_byte
             assign merged_data[8*byte_index+7:8*byte_index] = cfg_write_strobe[byte_index]
@@ -136,8 +156,14 @@ module eab_schedule (
         end
     end
 
+    // Take a write-back that lands between the two cycles of a partial
+    // write to its slot as the word read, so that the write keeps E+4
+    assign absorb_writeback = writeback_valid && access_merge && cfg_pending;
+
     always @(posedge clk) begin
-        if (access_busy)
+        if (absorb_writeback)
+            access_register <= writeback_word;
+        else if (access_busy)
             access_register <= sram_read_data;
     end
 
@@ -150,11 +176,11 @@ module eab_schedule (
         if (merge_read) begin
             sram_enable  = 1'b1;
             sram_address = merge_slot;
-        end else if (writeback_now) begin
+        end else if (writeback_valid) begin
             sram_enable     = 1'b1;
             sram_write      = 1'b1;
             sram_address    = pending_slot;
-            sram_write_data = writeback_data;
+            sram_write_data = writeback_word;
         end else if (partial_write) begin
             sram_enable     = 1'b1;
             sram_write      = 1'b1;
@@ -176,11 +202,23 @@ module eab_schedule (
 
     // Register the merge's entry once on its way east
     always @(posedge clk) begin
-        if (read_delay)
+        if (read_delay) begin
             entry_register <= sram_read_data;
+            entry_resync   <= !base_taken[pending_slot];
+        end
+    end
+
+    // Note for each slot whether its E has been taken from the cells since
+    // the last alignment. Every slot is checked in resync mode in the first
+    // frame after an alignment, which rewrites its bit, so the bits need no
+    // clear of their own.
+    always @(posedge clk) begin
+        if (writeback_resync)
+            base_taken[pending_slot] <= writeback_valid;
     end
 
     assign schedule_data   = entry_register;
+    assign schedule_resync = entry_resync;
     assign cfg_acknowledge = acknowledge;
     assign cfg_read_data   = access_register;
 

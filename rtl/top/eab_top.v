@@ -85,8 +85,10 @@ module eab_top (
     wire         schedule_read;
     wire [7:0]   schedule_slot;
     wire [31:0]  schedule_data;
+    wire         schedule_resync;
     wire         writeback_valid;
     wire [31:0]  writeback_data;
+    wire         writeback_resync;
     wire         tag_valid;
     wire         tag_entry;
     wire         tag_resync;
@@ -270,6 +272,7 @@ module eab_top (
         .lnk_first      (lnk_first[0]),
         .read_strobe    (read_strobe[0]),
         .clear          (deskew_clear[0]),
+        .member         (member[0]),
         .marker_write   (marker_write[0]),
         .marker_written (marker_written[0]),
         .frame_number   (frame_number[15:0]),
@@ -288,6 +291,7 @@ module eab_top (
         .lnk_first      (lnk_first[1]),
         .read_strobe    (read_strobe[1]),
         .clear          (deskew_clear[1]),
+        .member         (member[1]),
         .marker_write   (marker_write[1]),
         .marker_written (marker_written[1]),
         .frame_number   (frame_number[31:16]),
@@ -306,6 +310,7 @@ module eab_top (
         .lnk_first      (lnk_first[2]),
         .read_strobe    (read_strobe[2]),
         .clear          (deskew_clear[2]),
+        .member         (member[2]),
         .marker_write   (marker_write[2]),
         .marker_written (marker_written[2]),
         .frame_number   (frame_number[47:32]),
@@ -324,6 +329,7 @@ module eab_top (
         .lnk_first      (lnk_first[3]),
         .read_strobe    (read_strobe[3]),
         .clear          (deskew_clear[3]),
+        .member         (member[3]),
         .marker_write   (marker_write[3]),
         .marker_written (marker_written[3]),
         .frame_number   (frame_number[63:48]),
@@ -368,7 +374,9 @@ module eab_top (
         .schedule_slot    (schedule_slot),
         .writeback_valid  (writeback_valid),
         .writeback_data   (writeback_data),
+        .writeback_resync (writeback_resync),
         .schedule_data    (schedule_data),
+        .schedule_resync  (schedule_resync),
         .cfg_request      (cfg_request),
         .cfg_write        (cfg_write),
         .cfg_slot         (cfg_slot),
@@ -389,8 +397,10 @@ module eab_top (
         .tag_resync           (tag_resync),
         .tag_member           (tag_member),
         .schedule_data        (schedule_data),
+        .schedule_resync      (schedule_resync),
         .writeback_valid      (writeback_valid),
         .writeback_data       (writeback_data),
+        .writeback_resync     (writeback_resync),
         .credit_count         (credit_count),
         .beat_valid           (beat_valid),
         .beat_data            (beat_data),
