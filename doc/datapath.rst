@@ -50,20 +50,23 @@ latest, until the next marker write replaces it. Note that frame_number
 already holds the new frame from the marker word on, a few cycles before
 the marker write, so release reads it only with a marker write.
 
-The read pointer of a plane that release does not read follows its latest
-marker write, so the first read of a plane always starts at the first entry
-of its recorded frame. The read command is registered beside the macros,
-and the read data is registered when it returns and held until the next
-read returns. entry_ready is high while an entry is written and not yet
-read, including an entry written in the same cycle.
+The read pointer of a plane that is neither read nor a member of the release
+set (member, from release) follows its latest marker write, so the first
+read of a plane always starts at the first entry of its recorded frame. The
+read command is registered beside the macros, and the read data is
+registered when it returns and held until the next read returns. entry_ready
+is high while an entry is written and not yet read, including an entry
+written in the same cycle.
 
-A plane that is read overflows when an entry is to be written while all 128
-entries hold unread data. The entry is dropped and overflow_event pulses
-for one cycle. A plane that is not read never overflows. Its record is
-dropped instead once 128 entries follow it, because the next write would
-overwrite the frame's first entry. clear (from release) drops the record,
-sets the read pointer to the write pointer and stops reading. hold clears
-the whole plane.
+A plane that is read, or is a member, overflows when an entry is to be
+written while all 128 entries hold unread data. The entry is dropped and
+overflow_event pulses for one cycle. A member counts from the start of
+release, so it overflows, and keeps its record, while release holds its
+first read (behind merge room, for example). A plane that is neither read
+nor a member never overflows. Its record is dropped instead once 128 entries
+follow it, because the next write would overwrite the frame's first entry.
+clear (from release) drops the record, sets the read pointer to the write
+pointer and stops reading. hold clears the whole plane.
 
 Release
 -------
@@ -114,18 +117,27 @@ cleared as alignment starts (deskew_clear), and marker writes seen in that
 cycle are dropped.
 
 The first marker write by an eligible plane arms the candidate frame and
-starts the 337-cycle alignment timer. Each plane then notes whether its
-latest record holds the candidate (counted). Only records made at or after
-the candidate write count, including those of planes that write in the
-same cycle as the candidate. Release starts when every eligible plane is
-counted, or when the timer reaches 337, with the counted planes as the
-release set. It takes every non-empty set. If no counted plane is left, it
-aligns again.
+starts the 337-cycle alignment timer, unless its frame is behind the first
+unread frame (below). Each plane then notes whether its latest record holds
+the candidate (counted). Only records made at or after the candidate write
+count, including those of planes that write in the same cycle as the
+candidate. Release starts when every eligible plane is counted, or when the
+timer reaches 337, with the counted planes as the release set. It takes
+every non-empty set. If no counted plane is left, it aligns again.
 
 After a realignment for a larger set, the candidate must come from a plane
 outside the old set (excluded) while one of them is eligible. The first
 frame after each start is a resynchronization frame (tag_resync), and its
 entry 0 is never held.
+
+When a running set stops (restart with run), release keeps the join frame
+as the first frame not read (unread_frame). The candidate frame counts as
+read from the start, because the join frame is already the candidate plus
+one in the first frame. Until the next start, a plane whose frame number
+is among the 32 frames before unread_frame (behind) cannot arm, so a new
+alignment never takes a frame that the old set has read in part or whole.
+The test is registered from frame_number, which is steady for some cycles
+before the marker write.
 
 Joining and leaving
 ~~~~~~~~~~~~~~~~~~~
@@ -133,21 +145,28 @@ Joining and leaving
 The join frame (join_frame) is the frame whose entry 0 release reads next.
 It is the candidate plus one while release aligns, and it steps at each
 read of its entry 0. The join timer starts at the first marker write of the
-join frame by a member or an eligible plane, and marker writes of other
-frames never touch it. For each plane, release keeps whether its latest
-record holds the join frame (join_recorded) and whether that write came
-while the timer was below 337 (join_in_window). Both are cleared with the
-timer at the read of entry 0.
+join frame by a member, and marker writes of other frames never touch it.
+For each plane, release keeps whether its latest record holds the join frame
+(join_recorded) and whether that write came while the window was open
+(join_in_window). Both are cleared with the timer at the read of entry 0.
+
+A write of the join frame before the timer starts (early_write) is in window
+and starts the plane's own lead timer. If the lead timer reaches 337 before
+every member has recorded the join frame, the write leaves the window
+(join_in_window falls). If every member has recorded the frame by then, the
+window closes at that point (lead_closed) as well as when the join timer
+reaches 337. The window therefore spans at most 337 cycles from the
+earliest write in it, and a plane far ahead of the members is refused
+without keeping the members out of window.
 
 Every eligible plane outside the set that has written a marker since it
 became eligible is tried at the join frame. The test does not use the
-plane's record, because a plane that is not read drops its record 128
-entries after its marker, long before the next frame. Release holds the
-read of entry 0 while a tried plane has no in-window record of the join
-frame and the timer is below 337, and also while a member's marker write
-has not been taken in yet. At the read, the tried planes with an in-window
-record join, provided that every member is in window too. Otherwise no
-plane joins.
+plane's record, because a plane outside the set drops its record 128 entries
+after its marker, long before the next frame. Release holds the read of
+entry 0 while a tried plane has not recorded the join frame and the window
+is open, and also while a member's marker write has not been taken in yet.
+At the read, the tried planes with an in-window record join, provided that
+every member is in window too. Otherwise no plane joins.
 
 If a tried plane is not admitted while the set, with the planes that join,
 holds fewer than half of the eligible planes, release aligns again instead
@@ -182,21 +201,26 @@ cycles, so at most two busy cycles come in a row. The entry is registered
 once on its way to the merge.
 
 A pending register holds the slot between the merge's read and its
-write-back. Every SRAM access of an AXI write to that slot clears it, and
-the write-back is made only while it is set. The write-back carries the
-word that the merge read with bits [14:0] replaced.
+write-back. Every byte that an AXI write stores to that slot after the
+merge's read is kept beside it (pending_strobe, pending_bytes), and both are
+cleared at the next merge read. The write-back is made whenever the merge
+asks for it (writeback_valid). It carries the word that the merge read with
+bits [14:0] replaced by E+4 and the kept AXI bytes put back, because the
+macro has no write mask. It therefore changes only the bytes of bits [14:0]
+that no AXI write took.
 
-An AXI access uses the SRAM in free cycles. A read and a write with all
-four strobes need one cycle each. A write with fewer strobes reads the
-slot in one free cycle and writes the merged word in the next free cycle,
-which need not follow at once. Its read and its write both clear the
-pending bit, so a write-back that falls between them is dropped and the
-AXI write wins. The word read is kept in access_register for a write that
-has to wait. A read or a full write waits at most two cycles for the port,
-and both cycles of a partial write are done within four cycles of its
-start. cfg_acknowledge rises in the cycle after the write, or with the read
-data, and falls after cfg_request falls. No access starts while core_rst_n
-is low, so a write that lands is always acknowledged.
+An AXI access uses the SRAM in free cycles. A read and a write with all four
+strobes need one cycle each. A write with fewer strobes reads the slot in
+one free cycle and writes the merged word in the next free cycle, which need
+not follow at once. The word read is kept in access_register for a write
+that has to wait. A write-back to the same slot that lands between the two
+cycles replaces that word (absorb_writeback), so the partial write keeps E+4
+in the bytes that it does not strobe. A read or a full write waits at most
+two cycles for the port, and both cycles of a partial write are done within
+four cycles of its start. cfg_acknowledge rises in the cycle after the
+write, or with the read data, and falls after cfg_request falls. No access
+starts while core_rst_n is low, so a write that lands is always
+acknowledged.
 
 Merge
 -----
@@ -219,16 +243,37 @@ sequence   bits [118:106] differ from E[14:2]                  SEQUENCE_ERR
 
 E must be a multiple of four, because only bits [14:2] are compared. In a
 resynchronization frame E is taken from the lowest-numbered member whose
-cell passes the valid, HEC and source checks.
+cell passes the valid, HEC and source checks. The same is done in any later
+frame for a slot whose E has not been taken since the last alignment.
 
-=================  ====================================  ===================================
-Frame              Slot group                            Written back
-=================  ====================================  ===================================
-normal             at least one member cell valid        read word, bits [14:0] = E + 4 
-normal             all idle                              nothing
-resynchronization  a cell passes valid, HEC and source   read word, bits [14:0] = base + 4
-resynchronization  no such cell                          nothing
-=================  ====================================  ===================================
+The schedule keeps one bit per slot (base_taken) that is set when the
+slot's E has been taken from the cells. It is read with the entry and sent
+to the merge as schedule_resync, and it is written at every check in this
+mode (writeback_resync), set when a base was found and cleared when none
+was. The first frame after an alignment checks every slot this way, so the
+bits need no clear of their own and no reset. The bits and their output
+register cost 257 flops and about 1,150 gates (a 256-to-1 read multiplexer,
+the write decoder and 256 enables), and the pending AXI bytes of the
+schedule 36 flops and about 80 gates. In a generic synthesis of
+eab_schedule alone (ASAP7 RVT, TT), outside the project flow, the module
+grows from 456 cells, 86 flops and 58.1 um2 to 2,027 cells, 378 flops and
+264.5 um2.
+
+=========================  ====================================  ===================================
+Frame                      Slot group                            Written back
+=========================  ====================================  ===================================
+normal                     at least one member cell valid        read word, bits [14:0] = E + 4
+normal                     all idle                              nothing
+resynchronization frame,   a cell passes valid, HEC and source   read word, bits [14:0] = base + 4
+or slot without E since
+the alignment
+resynchronization frame,   no such cell                          nothing
+or slot without E since
+the alignment
+=========================  ====================================  ===================================
+
+In every write-back, the bytes that an AXI write stored to the slot after
+the merge's read replace those of the read word (see Schedule).
 
 Entry 0 of the next slot waits in a staging register and entry 1 in the
 deskew read registers. When the last cell of the slot buffer leaves, or at
@@ -267,7 +312,9 @@ Rule                        Implementation
 committed write pointer     entry_ready counts an entry written in the same cycle, because
                             the read reaches the macros two cycles later
 marker record               updated at the marker write and kept until the next one
-record of a plane not read  dropped, and not counted, when 128 entries follow it
+record of a non-member      dropped, and not counted, when 128 entries follow it, unless
+                            the plane is read; a member overflows instead from the start
+                            of release
 marker writes in release    registered once (marker_seen), with the frame number read a
                             cycle after the write
 records at alignment        cleared whenever alignment starts; counted marks the records
@@ -275,6 +322,11 @@ records at alignment        cleared whenever alignment starts; counted marks the
 planes tried at a join      every eligible non-member that has written a marker since it
                             became eligible, not only those that still hold a record
 join verdict                registered one cycle ahead of the read of entry 0
+early join writes           one lead timer per plane for a write ahead of every member
+frames already read         the 32 frames before the first unread frame cannot arm
+E taken from the cells      one bit per slot, rewritten at every check in that mode
+write-back beside AXI       strobed AXI bytes kept per pending slot and put back into the
+                            write-back, which a waiting partial write takes as its word
 reads in flight             dropped from the tags when their plane leaves or overflows,
                             delivered at a realignment for a larger set
 cells in the merge          dropped when their plane stops being eligible (added)
@@ -306,6 +358,7 @@ lnk_marker          in   1      lnk_marker of the partition
 lnk_first           in   1      lnk_first of the partition
 read_strobe         in   1      read_strobe[p] of eab_release
 clear               in   1      deskew_clear[p] of eab_release
+member              in   1      member[p] of eab_release, counts as read (added)
 marker_write        out  1      to eab_release, combinational
 marker_written      out  1      to eab_release
 frame_number        out  16     to eab_release
@@ -339,7 +392,7 @@ tag_member          out  4      to eab_merge
 merge_beats         in   3      from eab_merge
 slot_waiting        in   1      from eab_merge (added)
 credit_count        in   6      from eab_egress
-member              out  4      STATUS.member
+member              out  4      STATUS.member and each eab_deskew
 running             out  1      STATUS.running
 aligning            out  1      STATUS.aligning
 read_pending        out  1      a read is in flight, for the merge gate enable
@@ -356,7 +409,9 @@ schedule_read       in   1      from eab_release
 schedule_slot       in   8      from eab_release
 writeback_valid     in   1      from eab_merge
 writeback_data      in   32     from eab_merge
+writeback_resync    in   1      from eab_merge, the check sought E in the cells (added)
 schedule_data       out  32     to eab_merge
+schedule_resync     out  1      to eab_merge, E not taken since the alignment (added)
 cfg_request         in   1      from eab_regs, held until acknowledged
 cfg_write           in   1      from eab_regs
 cfg_slot            in   8      from eab_regs
@@ -380,8 +435,10 @@ tag_entry             in   1      from eab_release
 tag_resync            in   1      from eab_release
 tag_member            in   4      from eab_release
 schedule_data         in   32     from eab_schedule
+schedule_resync       in   1      from eab_schedule (added)
 writeback_valid       out  1      to eab_schedule
 writeback_data        out  32     to eab_schedule
+writeback_resync      out  1      to eab_schedule (added)
 credit_count          in   6      from eab_egress
 beat_valid            out  1      to eab_egress
 beat_data             out  512    to eab_egress

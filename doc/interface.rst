@@ -219,47 +219,65 @@ silently.
 Release and realignment
 -----------------------
 
-The planes that are enabled in CTRL and locked (STATUS.locked) are
-eligible. After a core reset, after any overflow and whenever the release set
-becomes empty, the block aligns. Every deskew buffer and marker record is
-cleared, and the frame number of the first marker write by an eligible
-plane becomes the candidate frame. Only marker writes made at or after that
-write count. When every eligible plane has recorded the candidate frame, or
-300 ns (337 clk_core cycles) after the candidate write, the planes that
-recorded it become the release set and their reads start on that frame in
-lockstep. An eligible plane that missed the frame is left out and joins
-later as below.
+The planes that are enabled in CTRL and locked (STATUS.locked) are eligible.
+After a core reset, after any overflow and whenever the release set becomes
+empty, the block aligns. Every deskew buffer and marker record is cleared,
+and the frame number of the first marker write by an eligible plane becomes
+the candidate frame, unless that frame has been read (below). Only marker
+writes made at or after that write count. When every eligible plane has
+recorded the candidate frame, or 300 ns (337 clk_core cycles) after the
+candidate write, the planes that recorded it become the release set and
+their reads start on that frame in lockstep. An eligible plane that missed
+the frame is left out and joins later as below.
+
+When a running release set stops, the block keeps the first frame that the
+set has not started to read. The first frame of the set counts as started
+from the moment the set starts. Until the next release set starts, a marker
+write of any of the 32 frames before the kept frame does not arm the
+candidate, so a new alignment always starts on a later frame and no frame
+leaves twice. Frame numbers wrap after 65,536 frames (81 ms). If no release
+set starts for about that long, the marker writes can fall among those 32
+frames again, and the alignment then waits up to 32 frames (40 us).
 
 Eligible planes outside the release set are tried at each frame boundary,
 starting with the second frame after an alignment. The join timer starts at
-the first marker write of that boundary's frame by a member or an eligible
-plane, and a marker write is in window while the timer is below 337 cycles.
-Release holds the read of the frame's first entry while a plane being tried
-has not recorded the frame and the timer runs. At that read, the planes
-being tried that recorded the frame in window join, provided that every
-member also recorded it in window, so every member stays within 300 ns of
-the earliest marker write. A plane that is not admitted is tried again at
-every later frame while it stays eligible. If a plane is not admitted while
-the release set holds fewer than half of the eligible planes, the block
-aligns again with its candidate taken from a plane outside the old set.
-This realignment is not an overflow and is not counted. A member that stops
-being eligible leaves the release set at once, and its deskew buffer is
-cleared. The other members go on without a pause.
+the first marker write of that boundary's frame by a member, and a marker
+write is in window while the timer is below 337 cycles. A write of the frame
+made ahead of every member is in window only if every member writes the
+frame within 337 cycles after it, and such a write then also closes the
+window 337 cycles after it. Release holds the read of the frame's first
+entry while a plane being tried has not written the frame and the window is
+open. At that read, the planes being tried that recorded the frame in window
+join, provided that every member also recorded it in window, so every member
+stays within 300 ns of the earliest marker write. A plane far ahead of the
+members is refused in this way while the planes within the window join. A
+plane that is not admitted is tried again at every later frame while it
+stays eligible. If a plane is not admitted while the release set holds fewer
+than half of the eligible planes, the block aligns again with its candidate
+taken from a plane outside the old set. This realignment is not an overflow
+and is not counted. A member that stops being eligible leaves the release
+set at once, and its deskew buffer is cleared. The other members go on
+without a pause.
 
 The deskew buffer of each plane holds 128 entries of two words. Up to 125
-entries (300 ns at the link rate) of skew between the earliest and the latest
-member are absorbed with no loss, together with credit pauses of up to eight
-clk_core cycles that are at least 200 cycles apart (from the end of one to
-the start of the next). The credits held back in a pause return as a burst
-that circles the credit loop, and at full load 32 credits gain only about
-one beat a loop on the 31 that the loop carries, so the burst takes about
-four loops (180 cycles) to spread out. A second pause that meets it costs
-the earliest plane up to two entries more. A longer pause at that skew,
-closer pauses or more skew overflow the earliest plane. Its entries are dropped and
-counted in OVERFLOW, the reads in flight are dropped, and the block aligns
-again on a later common frame. The cells of slots whose two entries reached
-the merge before the overflow are still delivered when credits allow, ahead
-of the new alignment's frame.
+entries (300 ns at the link rate) of skew between the earliest and the
+latest member are absorbed with no loss, together with credit pauses of up
+to eight clk_core cycles that are at least 200 cycles apart (from the end of
+one to the start of the next). The credits held back in a pause return as a
+burst that circles the credit loop, and at full load 32 credits gain only
+about one beat a loop on the 31 that the loop carries, so the burst takes
+about four loops (180 cycles) to spread out. A second pause that meets it
+costs the earliest plane up to two entries more. A longer pause at that
+skew, closer pauses or more skew overflow the earliest plane. Its entries
+are dropped and counted in OVERFLOW, the reads in flight are dropped, and
+the block aligns again on a later common frame. Every member counts as read
+from the start of release, so a member whose buffer fills while release
+holds its first read (behind a credit pause, for example) overflows in the
+same way. A plane outside the release set never overflows. It drops its
+marker record, uncounted, once 128 entries follow its marker, and it can
+join again from its next marker. The cells of slots whose two entries
+reached the merge before the overflow are still delivered when credits
+allow, ahead of the new alignment's frame.
 
 Resynchronization frame
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -270,10 +288,10 @@ In it, the merge takes each scheduled slot's base sequence from the cells
 themselves: E is the sequence number, with bits [1:0] cleared, of the good
 cell (valid, HEC, source) from the lowest-numbered member plane. It checks the
 other cells against that E, delivers the good ones and writes E+4 back. A
-slot whose group is all idle, or has no good cell, keeps its schedule
-entry. Traffic therefore
-resumes after any alignment even when the schedule's sequence values are
-stale.
+slot whose group is all idle, or has no good cell, keeps its entry and takes
+its E in the same way from the first later frame in which it has a good
+cell. Every slot therefore delivers again after any alignment, even when the
+schedule's sequence values are stale.
 
 Link lock
 ~~~~~~~~~
@@ -325,7 +343,8 @@ contains it. Bits not listed read 0 and ignore writes. Writes to ID, STATUS
 and CREDITS are ignored and answered with OKAY. Reads and writes to
 addresses not listed complete with OKAY, reads return 0 and writes are
 ignored. Write strobes are honoured byte by byte on CTRL and the schedule
-window. Any write to a counter clears it (WC in the table).
+window, and a write changes only the bytes whose strobe is set. Any write to
+a counter clears it (WC in the table).
 
 =============  ======  ===========  ===========================================
 Address        Access  Reset        Register
@@ -420,8 +439,11 @@ Where requests meet
 Case                                          Outcome
 ===========================================  ===============================================
 AXI write and merge on the schedule SRAM      The merge has priority; the AXI access waits.
-AXI write to a slot between the merge's       The AXI write wins: the merge's write-back of
-read and its write-back                       that slot is dropped.
+AXI write to a slot between the merge's       The two writes combine byte by byte. Each byte
+read and its write-back                       that the AXI write strobes keeps its AXI value,
+                                              whether the write-back lands before or after
+                                              it, and E+4 stands in each byte of bits [14:0]
+                                              that the AXI write does not strobe.
 AXI read of a slot between the merge's        The read returns the stored value, that is the
 read and its write-back                       value before the write-back.
 Read and write on one deskew SRAM port        The read has priority, and the staged write
