@@ -359,8 +359,8 @@ What is not checked:
 * Which strobe-race writes land between the merge's read and its
   write-back. Every outcome leaves E+4, so only an RTL that drops the
   write-back tells them apart, and the races rely on their timing. On the
-  RTL of this revision 4 of the 16 writes of each strobe pattern landed
-  there.
+  RTL of commit 7dd6287, which drops it, 4 of the 16 writes of each strobe
+  pattern landed there.
 * A slot idle in the first frame after a core reset or an overflow. The
   resets run gives the alignment by disabling every plane only.
 * The read-before-write variant of R1 with the design broken on purpose.
@@ -370,10 +370,10 @@ What is not checked:
 Results
 -------
 
-The runs below were made on the RTL of the working tree with Verilator
-5.046, one thread each, in ``signoff run signoff/eab_top.toml --only
-bench``. All twelve took 15.7 s of wall time together (590 us simulated),
-the longest (test=planes, 169 us) 3.7 s.
+The runs below were made at commit 7a5134f with Verilator 5.046, one
+thread each, in ``signoff run signoff/eab_top.toml --only bench``. All
+twelve took 17.2 s of wall time together (582 us simulated), the longest
+(test=planes, 167 us) 3.8 s.
 
 ==========================  ======  ====================================================================
 Run                         Result  Notes
@@ -385,16 +385,14 @@ test=skew                   pass    hold 325.3 and 325.2 ns after the marker of 
 test=errors                 pass    after the last lock loss every plane reads MARKER_ERR 10 and
                                     LOCK_LOSS 1, with LINK_HEC_ERR 3 to 7 from the slot 0 headers
                                     that follow the missed markers
-test=credits                fail    in the overflow cases of 2,500 and 4,000 cycles (below); the
-                                    3,200-cycle pause passes, with OVERFLOW 0, 1, 0, 1
-test=axi                    fail    in the strobe races (below); 11 of 16 source-byte writes landed
-                                    before the merge's read; longest loaded write 10.67 ns against
-                                    8.89 ns idle
-test=planes                 fail    in the handover, the far-ahead plane and the 400-cycle pause
-                                    (below); the 550-cycle pause passes. Every plane unlocked until
-                                    its second real marker after the near markers, LOCK_LOSS 0 for
-                                    the rx resets
-test=resets case=alone      fail    in the idle slots after the enable (below)
+test=credits                pass    OVERFLOW 0, 3, 0, 1 after each of the 2,500, 3,200 and
+                                    4,000-cycle pauses, and every later beat in order
+test=axi                    pass    11 of 16 source-byte writes landed before the merge's read;
+                                    longest loaded write 10.67 ns against 8.89 ns idle
+test=planes                 pass    plane 1 joins beside the far-ahead plane; every plane unlocked
+                                    until its second real marker after the near markers, LOCK_LOSS 0
+                                    for the rx resets
+test=resets case=alone      pass
 test=resets case=together   pass
 test=resets case=random     pass
 test=resets case=sweep      pass    OKAY from 1 cycle for CTRL and ID, from 2 cycles for the schedule;
@@ -407,13 +405,13 @@ left b5eadaf8 (written b5eadaf8, before b4ffdaf8)": a schedule write
 answered SLVERR had been stored) for a core reset 1 to 3 cycles after
 acceptance. The RTL has changed since, and the sweep now passes.
 
-Four runs fail on the RTL of this revision, each only in its named cases,
-and every other part of them passes. Each failing case prints the
-following (the first failure of each, with the counter reads that follow
-it where they fail too):
+The cases of the five release, deskew and schedule rules were added at
+commit 7dd6287, whose RTL breaks each of them. On that commit four runs
+fail, each only in its named cases (``signoff run --only bench``: 16 of 20
+items pass), with the following first failures:
 
 =================================  =================================================================
-Case (run)                         Failure
+Case (run)                         Failure at commit 7dd6287
 =================================  =================================================================
 overflow during a credit pause     "overflow during a 2500-cycle credit pause: beat after alignment
 (test=credits)                     is no slot 0 cell of a later frame: header f184901c valid 1111
@@ -440,6 +438,10 @@ idle slots after an alignment      "slot idle in the first frame after an alignm
 (test=resets case=alone)           16: missing plane 0 sequence 14388", then SEQUENCE_ERR 79 to 82
                                    on every plane "on a clean stream"
 =================================  =================================================================
+
+Only some lengths of pause show the first and the last overflow cases on
+that RTL (2,500 and 4,000 cycles, and 400 cycles), and the runs repeat
+exactly, so the passing lengths are kept beside them.
 
 The link partition is judged with a testbench of its own (section Link
 partition testbench), and no longer with these runs.
