@@ -722,7 +722,12 @@ here. Release 1.1's ``make signoff``, with the new cases, caught 96.7% and
 partition, whose draw held mutant 21 (survivors 20, 21, 92 and 107).
 Release 1.2's ``make signoff`` gave the same figures and survivors at both
 levels (top mutant 8 is proved equivalent by the sign-off command in both
-releases).
+releases). At commit 7a5134f, with the release, deskew and schedule rules
+mended and their cases added, ``signoff run signoff/eab_top.toml --only
+coverage,mutants`` caught 96.7% and 95.0% again, with survivors 19 and 98.
+Mutant 98 is the change that earlier draws numbered 97 (the spacing of
+lock-lost pulses on plane 1 ignored). Line and branch coverage came to
+99.5% and 98.6%.
 The last row is the partition's own testbench (section Link partition
 testbench) on this revision, with ``signoff run signoff/eab_link.toml
 --only design,bench,coverage,mutants``. It drew the same 50 mutants as the
