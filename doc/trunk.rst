@@ -34,8 +34,8 @@ The trunk buffers are BUFx16f. The first stands beside the root mux, the
 second in the gap between the plane 0 and plane 1 blocks, and the third at
 the cluster. From the first buffer the trunk runs down the middle of the
 shared channels at x = 123.576 um, which lies between the reserved M7
-bands at 117.808 and 129.392 um. The trunk nets, the partition branches
-and the channel tap's net (below) carry the non-default rule ``clock_trunk``, twice the width and spacing of
+bands at 117.808 and 129.392 um. The trunk nets and the partition branches
+carry the non-default rule ``clock_trunk``, twice the width and spacing of
 M6 and M7 (0.064 um each). In global routing only the nets with that rule
 are clock nets, routed on M6 and M7 (``min_clock_layer`` and
 ``trunk_ndr_name`` in ``flow/eab_top/backend_settings.tcl``), so the

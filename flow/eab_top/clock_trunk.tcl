@@ -445,14 +445,6 @@ puts [format "clock_trunk: %d scan_en nets split to %d loads with %d buffers, wo
     $split $scan_enable_fanout $scan_enable_buffers [worst_tree_slew scan_en]]
 
 # Route the trunk and branches at double width and spacing
-# The channel tap's wire runs beside partition 2's branch on M7. With the
-# default rule, sign-off found it one spacing short of the branch's double
-# width in the release 1.3 candidate, though the router had reported
-# nothing, so it takes the trunk's rule too.
-set ndr_nets [concat $trunk_nets $branch_nets]
-if {[info exists channel_tap]} {
-    lappend ndr_nets $channel_tap
-}
 set widths {}
 set spacings {}
 foreach {layer width spacing} $trunk_rule {
@@ -460,10 +452,10 @@ foreach {layer width spacing} $trunk_rule {
     lappend spacings $layer $spacing
 }
 create_ndr -name $trunk_ndr_name -width $widths -spacing $spacings
-foreach net $ndr_nets {
+foreach net [concat $trunk_nets $branch_nets] {
     assign_ndr -ndr $trunk_ndr_name -net [$net getName]
 }
-puts "clock_trunk: $trunk_ndr_name rule on [llength $ndr_nets] nets"
+puts "clock_trunk: $trunk_ndr_name rule on [expr {[llength $trunk_nets] + [llength $branch_nets]}] nets"
 
 # Legalize and fix the trunk
 set_placement_padding -global -left 1 -right 1
