@@ -60,3 +60,11 @@ eab_top,global_route,top_grt_trial_6520270,6520270,-19.7,,,,9.1,0,,,,
 eab_top,global_route,top_grt_adj25_14194c0_stopped,14194c0,-82.1,,,,-26.9,,,,,
 eab_top,global_route,top_grt_adj22_3e8640b,3e8640b,-27.6,,,,17.2,0,,,,
 eab_top,final,top_release13_c2_3e8640b,3e8640b,-2.5,-6.0,,,1.8,0,7206.7,,,1
+eab_link,final,link_mends_279f0f7,279f0f7,34.0,0.0,84.8,0.0,9.1,0,2415.9,15772,67.1,0
+eab_top,global_route,top_grt_mends_channel_rule_233b1a6_stopped,233b1a6,,,,,,2740,,,,
+eab_top,global_route,top_grt_mends_62cf72f_stopped,62cf72f,,,,,,2761,,,,
+eab_top,global_route,top_grt_trial_a_adj18,62cf72f trial,,,,,,2644,,,,
+eab_top,global_route,top_grt_trial_b_m7_adj10,62cf72f trial,,,,,,2682,,,,
+eab_top,global_route,top_grt_trial_d_clock_m2,62cf72f trial,,,,,,9,,,,
+eab_top,global_route,top_grt_trial_e_clock_m2_iter30_grt0232,62cf72f trial,-32.3,,,,-71.2,0,,,,
+eab_top,global_route,top_grt_trial_f_clock_m2_adj18,62cf72f trial,,,,,,1,,,,

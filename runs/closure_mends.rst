@@ -1,0 +1,226 @@
+Release, deskew and schedule mends: the new layout
+==================================================
+
+Five functional faults of the top (release, deskew and schedule) and two
+constraint faults were mended in one new layout of both levels. This
+record gives, for each, the case that showed it, the cause and the fix,
+then the trials of the layout and its sign-off.
+
+Testbench cases first
+---------------------
+
+Commit 7dd6287 added a case for each fault to the top's testbench, on the
+RTL before the mend. ``signoff run signoff/eab_top.toml --only bench``
+passed 16 of 20 items there, with the four runs that hold the cases
+failing in them only:
+
+.. code-block:: text
+
+   fail run/test=credits: overflow during a 2500-cycle credit pause: beat after alignment
+        is no slot 0 cell of a later frame: ... word 0 of plane 2 frame 19 slot 138
+   fail run/test=axi: write with strobes 0100 racing the merge dropped the merge's
+        write-back: slot 181 read 3ae7bf9c, sequence 3fa0 expected
+   fail run/test=planes: alignment took the frame being read: beat after alignment is
+        no slot 0 cell of a later frame: ... word 0 of plane 0 frame 88 slot 0
+   fail run/test=resets,case=alone: slot idle in the first frame after an alignment:
+        frame 27 slot 16: missing plane 0 sequence 14388
+
+The planes run also holds the far-ahead plane cases, which fail on that RTL
+after the first failure of the run (Kalamazoo-EAB verification plan,
+Results). At 7a5134f, with the mends, all twelve runs pass (20 of 20
+items), and the mutant draw gives 96.7% and 95.0% with survivors 19 and
+98, as before the change.
+
+The five faults
+---------------
+
+Overflow behind a held first read
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``full = reading && wrapped`` in the deskew buffer counted a member as
+unread until release issued its first read strobe. During a long credit
+pause release could start a new set and then hold its first read for
+credits, and the earliest member's buffer wrapped over its marker record
+with no overflow counted, while release kept its read pointer. The fix
+gives the buffer the member bit of release: a member counts as read from
+the start of release, so it overflows, is counted and the block aligns
+again. In the case, OVERFLOW reads 0, 3, 0, 1 after each of the 2,500,
+3,200 and 4,000-cycle pauses and every later beat is in order.
+
+A far-early plane keeps a healthy plane out
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The join timer started at the first marker write of the join frame by a
+member or any eligible plane. A locked plane 475 ns ahead started it
+about 530 cycles before the members, so no member's write was in window
+and nobody was admitted. The timer now starts at a member's write. A
+tried plane's write ahead of every member has its own 337-cycle lead
+timer and stays in window only if every member writes within it, and
+release holds the first read only for a tried plane that has not written
+the frame. The release model now has four planes and checks this rule.
+
+A strobe-less schedule write drops the write-back
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Any AXI write to the pending slot cleared the merge's pending write-back,
+whatever its strobes. The schedule now keeps the bytes that an AXI write
+stores after the merge's read, with their strobes, and puts them back into
+the write-back; a write-back that lands inside a partial write's
+read-modify-write replaces the word that it read. The two writes combine
+byte by byte, and the schedule model checks that rule on three-byte words
+with 19 strobe and data patterns.
+
+A slot idle after an alignment stays stale
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+E was taken from the cells only in the first frame after an alignment. A
+slot that was idle in that frame kept a stale E for good. The schedule
+now holds one bit per slot (256 flops), rewritten by every merge visit,
+that says whether the slot's E has been taken from the cells since the
+last alignment, and the merge checks such a slot as in a resynchronization
+frame in any frame. The first frame after an alignment visits every slot,
+so the bits need no clear of their own.
+
+A new alignment takes the frame being read
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The candidate armed on the first marker write by an eligible plane after a
+restart, with no test against the frame that the old set was reading.
+Release now keeps the first frame that a stopped set has not read, and a
+marker of any of the 32 frames before it cannot arm the candidate.
+
+Constraint faults
+-----------------
+
+The top's bound from rx_clk to clk_core named whole clocks. It now ends at
+the four lock synchronizers' first stages
+(``u_planes.u_plane*.u_lock_sync.stage1*``).
+
+The partition's shift SDC gave scan_clk to both clock ports with no lag,
+while the top's scan clock gate makes the scan_clk pin 45 to 53 ps late
+at SS and 22 to 26 ps at FF. Three trials, each on the routed partition:
+
+* Source latency on the scan_clk port, 20 ps early and 55 ps late, the
+  constraint that the lag needs. OpenSTA times it, but signoff's sdc check
+  refuses it: ``fail read/shift: scan_clk: set a source latency on the
+  clock, not on a pin or port``. It also moved the register nearest
+  scan_clk's mean arrival behind the lagging pin. The shift hold repair
+  then put five BUFx2 on lnk_data[102], and sign-off found four lnk outputs
+  short of functional setup at SS:
+
+  .. code-block:: text
+
+     fail output_setup/func/SS: -0.012574 ns (at least 0),
+          u_elastic.read_word[102]$_DFFE_PP_/QN to lnk_data[102]; 4 of 136 endpoints miss
+
+* The lag as scan_clk's hold uncertainty instead (34 ps in place of 8 ps)
+  puts it on every path: 2,690 shift hold misses at FF on the same routed
+  database, against none with the port latency.
+* The port latency, with the shift outputs judged against the clock pins
+  (``against = "pin"``). The routed partition's flow report then gave
+  +34.0 ps of clk_core setup at SS and +10.8 ps of shift hold at FF.
+
+The third stands. The sdc item is listed in ``signoff/pending`` with a
+'tool:' reason, and the flow's final report in shift, which reads the same
+SDC in OpenSTA, stands in for it.
+
+The partition
+-------------
+
+The partition was rebuilt from its shift hold stage at 279f0f7, whose
+layout inputs are those of every later commit here, and its whole
+sign-off run (``signoff run signoff/eab_link.toml --out
+build/eab_link/signoff --record``) gave SIGNOFF OPEN with 26 checks
+passing and the sdc item open with its 'tool:' row:
+
+==========================================  ===================  ===================
+Figure                                      Release 1.3 cand. 2  This layout
+==========================================  ===================  ===================
+setup, func, SS / TT / FF                   +32.2 ps at SS       +34.0 / +248.3 /
+                                                                 +294.1 ps
+hold, func, FF                              +8.6 ps              +9.3 ps
+hold, shift, FF (with the scan_clk lag)     not timed with it    +9.1 ps
+power                                       9.771 mW             9.778 mW
+clock-pin slew at TT                        16.5 ps              16.4 ps
+static IR drop                              0.26%                0.26%
+placed cells                                not recorded         15,772 (391 spare)
+==========================================  ===================  ===================
+
+The flow's own final report gave +84.8 ps of
+rx_clk setup at SS and +10.8 ps of shift hold at FF.
+
+The top's back end
+------------------
+
+Two changes came from the release 1.3 candidate's misses: a last ECO pass
+at the slow corner on the slew ECO's routes (5_7_eco_setup), for the
+-2.5 ps of setup that the fast hold passes and the slew ECO left, and the
+trunk's non-default rule on the channel tap's net, for the M7 spacing
+miss beside partition 2's branch. Neither was reached: the top's back end
+stops at global routing on the mended RTL.
+
+Synthesis gave 38,337 cells (11,467.9 um2), 2,562 more than the release
+1.3 candidate's 35,775, most of them the schedule's 256 taken bits and
+their read and write logic. Placement and the clock stages ran as before:
+the functional repair at SS left +20.5 ps of setup and +15.0 ps of hold
+on estimates, and the retime stage +21.1 and +17.1 ps.
+
+The first global route, with the trunk rule on the channel tap's net,
+ended with congestion after three rounds of 15 extra iterations:
+
+.. code-block:: text
+
+   M6              428741         83362           19.44%             3 /  1 / 90
+   M7              242087         35873           14.82%             0 /  5 / 2641
+   [ERROR GRT-0116] Global routing finished with congestion.
+
+Taking the rule off again (62cf72f) changed almost nothing (M7 2,629, M6
+123, 2,761 in all). The congestion report names only a few gcells, all
+horizontal, each one or two tracks over, at the partition column's east
+edge (x = 91.8 to 92.9 um) at its north end (y = 209.8 to 220.6 um,
+plane 0's lnk_data beside the north tap's leaves, the divider's delay nets
+and a scan_en split net) and its south end (y = 0 to 5.1 um, plane 3's
+lnk_data). The M7 overflow is not in that report. The router found 1,447
+clock nets, where the stage leaves only the 16 nets with the trunk rule
+as clock nets and lowers the other 1,324 to signals. It appears to take
+clock nets from the timing graph and to route all of them on the clock
+layers, M6 and M7, whatever their signal type. Trials of the global route stage alone, each on the retime
+stage's database in a scratch folder:
+
+=====  ==========================================  ===========  ==================================
+Trial  Change                                      Overflow     Result
+=====  ==========================================  ===========  ==================================
+a      layer adjustment 0.18 (0.22)                2,644        M7 2,552; GRT-0116
+b      M7 adjustment 0.10, others 0.22             2,682        M7 2,559; GRT-0116
+d      clock layers M2 to M7 (M6 to M7)            9            M2 4, M4 3, M6 2, the same
+                                                                gcells; GRT-0116 after 15
+e      as d, 30 extra iterations a round (15)      0            after 22 iterations; the repair's
+                                                                incremental route then stopped
+                                                                with GRT-0232
+f      as d, adjustment 0.18                       1            GRT-0116 after 15
+=====  ==========================================  ===========  ==================================
+
+More M7 capacity (a, b) leaves the M7 overflow, and opening the lower
+layers to clock nets (d) removes it, so the leaf trees' upper levels fill
+M7 as they did before the stage lowered them. In e the repair on the
+global routes started from -32.3 ps of setup and -71.2 ps of hold at SS,
+and its buffers, placed among the congested gcells, stopped the
+incremental route. The residual horizontal congestion at the column's
+corners is a matter of placement: the north tap's leaves, the divider's
+delay buffers and the scan_en split sit where plane 0's and plane 3's
+lnk_data turn out of the column.
+
+No setting was changed in the flow for these trials. The top is therefore
+not laid out at this revision, and its sign-off, flat timing and hand-off
+were not run. The 5_7_eco_setup stage and the channel tap's wire have not
+been tried on a routed database.
+
+What is open
+------------
+
+* The top's layout of the mended RTL: the clock layers of the global
+  route, which the stage's lowering of the leaf trees no longer governs,
+  and the congestion at the partition column's corners, before routing.
+* The partition's sdc item (a 'tool:' row in ``signoff/pending``).
+* The release 1.3 candidate's two top misses (setup at SS by 2.5 ps, and
+  one M7 spacing miss) stay unverified, since their fixes were not reached.
