@@ -200,9 +200,25 @@ e      as d, 30 extra iterations a round (15)      0            after 22 iterati
 f      as d, adjustment 0.18                       1            GRT-0116 after 15
 =====  ==========================================  ===========  ==================================
 
-More M7 capacity (a, b) leaves the M7 overflow, and opening the lower
-layers to clock nets (d) removes it, so the leaf trees' upper levels fill
-M7 as they did before the stage lowered them. In e the repair on the
+Two more trials ran the stage's route with no extra iteration and stopped
+after it, one as the stage opens its database (g1) and one without the SDC
+(g2):
+
+.. code-block:: text
+
+   g1  [INFO GRT-0019] Found 1447 clock nets.
+       M7              242087         37232           15.38%             0 /  4 / 2636
+   g2  [INFO GRT-0019] Found 0 clock nets.
+       M7              242087         30554           12.62%             0 /  2 / 19
+
+So the router takes its clock nets from the timing graph, not from the
+signal type, and the stage's lowering of the leaf trees to signals no
+longer acts: every net of the clock trees goes on M6 and M7, and the leaf
+trees' upper levels fill M7 as they did before the stage lowered them.
+More M7 capacity (a, b) leaves that overflow, and opening the lower layers
+to clock nets (d) removes it, but with the trunk then free to leave M6 and
+M7 the repair in e met 71.2 ps of hold violation at SS, where the release
+1.3 candidate's global route read +17.2 ps. In e the repair on the
 global routes started from -32.3 ps of setup and -71.2 ps of hold at SS,
 and its buffers, placed among the congested gcells, stopped the
 incremental route. The residual horizontal congestion at the column's
@@ -218,9 +234,11 @@ been tried on a routed database.
 What is open
 ------------
 
-* The top's layout of the mended RTL: the clock layers of the global
-  route, which the stage's lowering of the leaf trees no longer governs,
-  and the congestion at the partition column's corners, before routing.
+* The top's layout of the mended RTL. The global route has to see only
+  the trunk's 16 nets as clock nets again, for example by routing before
+  the SDC is read and giving those nets the clock layers some other way,
+  and the congestion at the partition column's corners has to be judged
+  again once that holds.
 * The partition's sdc item (a 'tool:' row in ``signoff/pending``).
 * The release 1.3 candidate's two top misses (setup at SS by 2.5 ps, and
   one M7 spacing miss) stay unverified, since their fixes were not reached.

@@ -68,3 +68,5 @@ eab_top,global_route,top_grt_trial_b_m7_adj10,62cf72f trial,,,,,,2682,,,,
 eab_top,global_route,top_grt_trial_d_clock_m2,62cf72f trial,,,,,,9,,,,
 eab_top,global_route,top_grt_trial_e_clock_m2_iter30_grt0232,62cf72f trial,-32.3,,,,-71.2,0,,,,
 eab_top,global_route,top_grt_trial_f_clock_m2_adj18,62cf72f trial,,,,,,1,,,,
+eab_top,global_route,top_grt_trial_g1_no_iterations,62cf72f trial,,,,,,6775,,,,
+eab_top,global_route,top_grt_trial_g2_no_iterations_no_sdc,62cf72f trial,,,,,,3676,,,,
