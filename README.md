@@ -14,36 +14,35 @@ top level (eab_top) with 17 SRAM macros.
 ## Status
 
 Release 1.2 (commit cf14b66) is the last release signed off at both
-levels (section Release 1.2). Release 1.3 adds spare cells to the base
-layers of both levels, a scripted metal-only ECO stage, and a testbench of
-the partition's own. Its second candidate (commit 3e8640b, section
-Release 1.3 candidate 2) closes the three misses of the first (section
-Release 1.3 candidate) and is not signed off:
+levels (section Release 1.2). Release 1.3 added spare cells, a scripted
+metal-only ECO stage and a testbench of the partition's own; its second
+candidate (commit 3e8640b, section Release 1.3 candidate 2) is not signed
+off.
 
-- eab_link gives SIGNOFF PASS (27 checks), and with `--release` SIGNOFF
-  PASS (28 checks), with the spares and its own testbench.
-- eab_top misses setup at SS by 2.5 ps on three egress data registers
-  (u_egress.credits[4] to u_egress.data_register[17], [4] and [16]),
-  listed in `signoff/pending` with its cause, and one M7 spacing
-  violation that signoff's routing check finds beside the new channel clock
-  tap (the router reported none), also pending. Its clock-pin slew is now
-  41.5 ps at TT (limit 60 ps), and its other checks pass; power, ir and
-  levels could not read the partition's report in that run and passed
-  when run again with it in place (below).
-- The own flat timing of the whole block meets the block-wide clk_core
-  skew (99.8 ps at SS, limit 100 ps) and the rx data inputs, and misses
-  setup on the same egress paths (-2.5 ps) and shift hold at FF by less
-  than 0.05 ps (0.0 ps printed), in `signoff/pending`.
-- The candidate's build was not one `make signoff` at one commit: the top's
-  back end was rebuilt at 3e8640b on a build started at 14194c0 (section
-  Release 1.3 candidate 2). `signoff run --release` at the top, `make
-  handoff` and `make handoff-test` were not run.
+The RTL at this revision mends five faults of release, deskew and the
+schedule, each with a testbench case that fails on the RTL before it
+(commits 7dd6287 and 7a5134f), and the constraints mend two faults
+(section Mended RTL). Its layout is not finished:
 
-The partition's testbench catches all 50 mutants of its draw, mutant 92
-(the write side's clear acknowledge one rx cycle early) and 107 among them.
-The top's mutant 19, a partition's scan_clk pin held low, is still caught
-only by the scan flush on the faulted netlist, not by the testbench
-(Kalamazoo-EAB verification plan, Surviving mutants).
+- eab_link, rebuilt with the scan_clk pin's lag in its shift SDC, gives
+  SIGNOFF OPEN: 26 checks pass and sdc is open on one item, which the
+  sign-off command itself refuses (source latency on a port), listed in
+  `signoff/pending` with a 'tool:' reason.
+- eab_top is synthesized, placed and clocked, and its back end stops in
+  the global route stage: on this machine's OpenROAD the router takes its
+  clock nets from the timing graph and routes all 1,447 of them on M6 and
+  M7, which leaves 2,629 overflows on M7 (run record Release, deskew and
+  schedule mends: the new layout). Its sign-off, flat timing and hand-off
+  views were not run on the mended RTL, and the figures below for the top
+  and the whole block are the earlier candidates'.
+
+At the top the testbench passes all twelve runs on the mended RTL, with
+line and branch coverage of 99.5% and 98.6% and 96.7% and 95.0% of the
+mutant draws caught (survivors 19 and 98). The top's mutant 19, a
+partition's scan_clk pin held low, is still caught only by the scan flush
+on the faulted netlist, not by the testbench (Kalamazoo-EAB verification
+plan, Surviving mutants). The partition's testbench catches all 50
+mutants of its draw.
 
 ## Targets
 
@@ -52,7 +51,8 @@ signoff` (section Release 1.3 candidate); the second candidate's main
 figures are in its own section. Release 1.2's are from its own `make
 signoff` (section Release 1.2). Slack is
 the worst over every path group of the mode; "flat" figures come from the
-own flat timing of both netlists with their SPEF.
+own flat timing of both netlists with their SPEF. The mended RTL's
+partition figures are in section Mended RTL; its top is not laid out.
 
 | Target (specification) | Limit | Release 1.3 candidate | Release 1.2 | Source |
 |---|---|---|---|---|
@@ -92,6 +92,55 @@ own flat timing of both netlists with their SPEF.
 | four-state reset, RTL and netlist | no unknown output | passes at both levels | passes at both levels | own reset check |
 | mutants caught, overall / control, eab_top / eab_link | 85% / 70% | 96.7 / 95.0%, 100 / 100% (partition's own testbench) | 96.7 / 95.0%, 93.3 / 90.0% | sign-off |
 | line / branch coverage, eab_top / eab_link | 90% / 90% | 99.8 / 98.9%, 100 / 100% | 99.8 / 98.9%, 99.2 / 98.7% | sign-off |
+
+## Mended RTL
+
+Commit 7a5134f mends five faults that the testbench cases of 7dd6287 show
+(Kalamazoo-EAB verification plan, Results):
+
+- a member held back from its first read by a credit pause now overflows
+  and is counted, where it lost its marker record unseen;
+- a tried plane far ahead of the members no longer keeps healthy planes
+  out of the release set;
+- a schedule write and the merge's write-back combine byte by byte, where
+  any write to the pending slot dropped the write-back;
+- a slot idle in the first frame after an alignment takes its E from its
+  next good cell;
+- a new alignment never takes a frame that the old set was reading.
+
+The interface, datapath and protocol models documents state the rules,
+and both Murphi models pass with them (release 11,865,711 states with
+four planes, schedule 3,015,040 states). The constraints bound rx_clk to
+clk_core only at the four lock synchronizers, and the partition's shift
+SDC gives the scan_clk pin the 20 to 55 ps lag of the top's scan clock
+gate, with the shift outputs counted from the clock pins.
+
+The layout was built in a fresh clone with an empty `build/`, the locked
+limits beside it, at the pinned thread counts. The partition's run to GDS
+started at 1756fbf, stopped in its shift hold stage on an error of the
+shift SDC, and was taken up from that stage at f79dc19 and again at
+279f0f7; its inputs are the same at every later commit here. `make signoff` at
+233b1a6 built the top to its global route, which stopped with congestion,
+and again at 62cf72f, which takes the trunk rule back off the channel
+tap's net, with the same result. `signoff run signoff/eab_link.toml --out
+build/eab_link/signoff --record` ran alone on that partition.
+
+| Figure | Mended RTL | Release 1.3 candidate 2 |
+|---|---|---|
+| eab_link sign-off | SIGNOFF OPEN, 26 checks pass, sdc open ('tool:') | SIGNOFF PASS, 27 checks |
+| eab_link setup, func, SS / TT / FF | +34.0 / +248.3 / +294.1 ps | +32.2 ps at SS |
+| eab_link hold, func, FF / shift, FF | +9.3 / +9.1 ps (shift with the scan_clk lag) | +8.6 ps / not timed with the lag |
+| eab_link power (its workload) | 9.778 mW | 9.771 mW |
+| eab_link clock-pin slew at TT / IR drop | 16.4 ps / 0.26% | 16.5 ps / 0.26% |
+| eab_top cells, synthesized | 38,337 (11,467.9 um2) | 35,775 |
+| eab_top global route | stopped, 2,761 overflows (2,629 on M7) | no overflow at 22% adjustment |
+
+Not run on the mended RTL: the top's detailed route, ECO passes
+(5_7_eco_setup among them), sign-off and own checks, the block's flat
+timing, `--release` at either level, `make handoff`, `make handoff-test`
+and `make trunk-tables`. The hand-off views were not built for the
+mended RTL, and the integration notes' layout figures are the earlier
+releases'.
 
 ## Release 1.3 candidate 2
 
