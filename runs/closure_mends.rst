@@ -218,7 +218,24 @@ trees' upper levels fill M7 as they did before the stage lowered them.
 More M7 capacity (a, b) leaves that overflow, and opening the lower layers
 to clock nets (d) removes it, but with the trunk then free to leave M6 and
 M7 the repair in e met 71.2 ps of hold violation at SS, where the release
-1.3 candidate's global route read +17.2 ps. In e the repair on the
+1.3 candidate's global route read +17.2 ps.
+
+Two last trials cut clock nets out of the timing graph for the route alone
+(``set_disable_timing`` before it, ``unset_disable_timing`` after), on a
+copy of the stage script. Cutting the 18 cells that the trunk's nets drive
+into the leaf trees (h) left 68 clock nets and 474 overflows on M7 before
+the extra iterations; cutting the drivers of the 1,324 lowered nets (h2)
+left 123 clock nets. Neither converged:
+
+.. code-block:: text
+
+   h   M7   242087   30612   12.65%   0 /  2 /  124    Total 150 after 253 iterations, GRT-0116
+   h2  M7   242087   29959   12.38%   0 /  3 /  423    Total 454 after 183 iterations, GRT-0116
+
+The clock nets that stay (rx_clk, clk_cfg's own tree and the nets of other
+clock sources) still crowd M7, and the corners' horizontal congestion
+remains, so the fix needs both a stage that routes only the trunk on the
+clock layers and a look at the placement at those corners. In e the repair on the
 global routes started from -32.3 ps of setup and -71.2 ps of hold at SS,
 and its buffers, placed among the congested gcells, stopped the
 incremental route. The residual horizontal congestion at the column's

@@ -70,3 +70,6 @@ eab_top,global_route,top_grt_trial_e_clock_m2_iter30_grt0232,62cf72f trial,-32.3
 eab_top,global_route,top_grt_trial_f_clock_m2_adj18,62cf72f trial,,,,,,1,,,,
 eab_top,global_route,top_grt_trial_g1_no_iterations,62cf72f trial,,,,,,6775,,,,
 eab_top,global_route,top_grt_trial_g2_no_iterations_no_sdc,62cf72f trial,,,,,,3676,,,,
+eab_top,global_route,top_grt_trial_g3_trunk_cut_no_iterations,62cf72f trial,,,,,,4665,,,,
+eab_top,global_route,top_grt_trial_h_trunk_cut,62cf72f trial,,,,,,150,,,,
+eab_top,global_route,top_grt_trial_h2_lowered_drivers_cut,62cf72f trial,,,,,,454,,,,
