@@ -121,8 +121,10 @@ at SS and 22 to 26 ps at FF. Three trials, each on the routed partition:
   +34.0 ps of clk_core setup at SS and +10.8 ps of shift hold at FF.
 
 The third stands. The sdc item is listed in ``signoff/pending`` with a
-'tool:' reason, and the flow's final report in shift, which reads the same
-SDC in OpenSTA, stands in for it.
+'tool:' reason, and the partition's own flat timing (``make
+checks-flat-link``), which reads the same SDC in OpenSTA, stands in for
+it. It passed on the new layout: shift hold +9.1 ps at FF, setup +34.0 ps
+at SS, clk_core skew 19.1 ps.
 
 The partition
 -------------

@@ -123,7 +123,12 @@ shift SDC, and was taken up from that stage at f79dc19 and again at
 233b1a6 built the top to its global route, which stopped with congestion,
 and again at 62cf72f, which takes the trunk rule back off the channel
 tap's net, with the same result. `signoff run signoff/eab_link.toml --out
-build/eab_link/signoff --record` ran alone on that partition.
+build/eab_link/signoff --record` ran alone on that partition, and so did
+its own flat timing, scan flush and RTL reset check (`make
+checks-flat-link checks-scan-link checks-reset-link`), which pass: the
+flat timing, which reads the shift SDC with the lag and stands in for the
+refused sdc item, gives +9.1 ps of shift hold at FF and +34.0 ps of setup
+at SS, and the scan flush passes both chains (3,218 flops).
 
 | Figure | Mended RTL | Release 1.3 candidate 2 |
 |---|---|---|
@@ -136,8 +141,8 @@ build/eab_link/signoff --record` ran alone on that partition.
 | eab_top global route | stopped, 2,761 overflows (2,629 on M7) | no overflow at 22% adjustment |
 
 Not run on the mended RTL: the top's detailed route, ECO passes
-(5_7_eco_setup among them), sign-off and own checks, the block's flat
-timing, `--release` at either level, `make handoff`, `make handoff-test`
+(5_7_eco_setup among them), sign-off and own checks, the partition's
+netlist reset check and targets, the block's flat timing, `--release` at either level, `make handoff`, `make handoff-test`
 and `make trunk-tables`. The hand-off views were not built for the
 mended RTL, and the integration notes' layout figures are the earlier
 releases'.
