@@ -137,15 +137,21 @@ $(TOP_BE)/5_4_fill.odb: $(call hashes,eab_top_be,$(TOP_BE)/5_3_detail_route.odb 
 # run, so a second functional pass at the fast corner repairs hold again on
 # the extracted routes and routes only what it changes. A pass with nothing
 # to do copies its input.
+# A last pass at the slow corner runs on the slew ECO's extracted routes
+# and routes what it changes (5_7_eco_setup). The functional pass at the
+# slow corner left 16.7 ps of setup in the release 1.3 candidate, and the
+# hold passes, their routes and the slew ECO after it took that to -2.5 ps
+# at sign-off.
 TOP_BE_ECO_SCRIPTS := flow/common/eco.tcl flow/common/fillers.tcl constraints/eab_top_shift.sdc $(TOP_BE_SETTINGS)
 TOP_BE_ECOS := 5_5_eco_trim:5_4_fill:func:slow 5_5_eco_shift_slow:5_5_eco_trim:shift:slow \
     5_5_eco_shift_fast:5_5_eco_shift_slow:shift:fast 5_5_eco_func_slow:5_5_eco_shift_fast:func:slow \
-    5_5_eco_route:5_5_eco_func_slow:func:fast 5_5_eco:5_5_eco_route:func:fast
+    5_5_eco_route:5_5_eco_func_slow:func:fast 5_5_eco:5_5_eco_route:func:fast \
+    5_7_eco_setup:5_6_slew_eco:func:slow
 
 define top_eco
 $(TOP_BE)/$(1).odb: export ECO_MODE = $(3)
 $(TOP_BE)/$(1).odb: export ECO_CORNER = $(4)
-$(TOP_BE)/$(1).odb: export ECO_ROUTE = $(if $(filter 5_5_eco_route 5_5_eco,$(1)),1,0)
+$(TOP_BE)/$(1).odb: export ECO_ROUTE = $(if $(filter 5_5_eco_route 5_5_eco 5_7_eco_setup,$(1)),1,0)
 $(TOP_BE)/$(1).odb: export ECO_TRIM = $(if $(filter 5_5_eco_trim,$(1)),clk_core)
 $(TOP_BE)/$(1).odb: $(call hashes,eab_top_be,$(TOP_BE)/$(2).odb $(TOP_BE_ECO_SCRIPTS))
 	$$(call run_backend,$(1),flow/common/eco.tcl,$(TOP_BE)/$(2).odb)
@@ -164,20 +170,6 @@ top-eco: $(TOP_BE)/5_5_eco.odb
 $(TOP_BE)/5_6_slew_eco.odb: $(call hashes,eab_top_be,$(TOP_BE)/5_5_eco.odb flow/eab_top/slew_eco.tcl flow/common/fillers.tcl $(TOP_BE_SETTINGS))
 	$(call run_backend,5_6_slew_eco,flow/eab_top/slew_eco.tcl,$(TOP_BE)/5_5_eco.odb)
 	@grep "^slew_eco:" $(TOP_BE)/logs/5_6_slew_eco.log
-
-# Last setup pass
-# The functional pass at the slow corner left 16.7 ps of setup in the
-# release 1.3 candidate, and the hold passes, their routes and the slew
-# ECO after it took that to -2.5 ps at sign-off. Setup at the slow corner
-# is therefore repaired once more on the extracted routes of the slew ECO,
-# and only what it changes is routed.
-$(TOP_BE)/5_7_eco_setup.odb: export ECO_MODE = func
-$(TOP_BE)/5_7_eco_setup.odb: export ECO_CORNER = slow
-$(TOP_BE)/5_7_eco_setup.odb: export ECO_ROUTE = 1
-$(TOP_BE)/5_7_eco_setup.odb: export ECO_TRIM =
-$(TOP_BE)/5_7_eco_setup.odb: $(call hashes,eab_top_be,$(TOP_BE)/5_6_slew_eco.odb $(TOP_BE_ECO_SCRIPTS))
-	$(call run_backend,5_7_eco_setup,flow/common/eco.tcl,$(TOP_BE)/5_6_slew_eco.odb)
-	@grep "^eco:" $(TOP_BE)/logs/5_7_eco_setup.log
 
 # Final database, parasitics and GDS
 $(TOP_BE)/6_final.odb: $(call hashes,eab_top_be,$(TOP_BE)/5_7_eco_setup.odb flow/common/final.tcl $(TOP_BE_SETTINGS))
