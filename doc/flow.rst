@@ -356,19 +356,27 @@ diode. Filler cells (FILLER and FILLERxp5) close every gap in the rows
 after detailed routing. They are used in every threshold flavour, because
 a gap takes the implant of the cells in its row. The taps stay in place.
 
-The top level routes globally with the same script and two settings of
-its own. A level may give the procedure ``open_route_stage`` to open the
-database, and the top's opens the slow corner only and leaves the hold of
-the rx data ports to the partition. Where a level names its trunk's
-non-default rule (``trunk_ndr_name``, ``clock_trunk`` in
-``flow/eab_top/backend_settings.tcl``), only the nets with that rule stay
-clock nets for the route. The upper levels of the leaf trees then route
-like signals, and the trunk keeps M6 and M7. The leaf nets are clock nets
-again in the saved database. This is needed because the router puts every
-clock net that reaches no register on the clock layers. With the leaf
-trees' upper levels on M6 and M7 too, M7 overflowed (3,658 overflows on M7
-in a trial), and with the clock layers from M4 the router took the trunk
-down to M5.
+The top level routes globally with the same script and settings of its
+own. A level may give the procedure ``open_route_stage`` to open the
+database. The top's opens the slow corner only, without its SDC, and
+leaves the hold of the rx data ports to the partition; the stage reads
+the SDC once the route is done (``constrain_route_stage``), for the
+repair. The router takes as clock nets all nets that the timing graph
+reaches from a clock source, whatever their signal type, so with the SDC
+read it would put every upper level of every tree on the clock layers.
+Where a level names its trunk's non-default rule (``trunk_ndr_name``,
+``clock_trunk`` in ``flow/eab_top/backend_settings.tcl``), only the nets
+with that rule, and the nets of the leaf trees whose pins span at least
+``clock_layer_span`` (40 um) of half perimeter, stay clock nets for the
+route; they go on M6 and M7. The shorter upper levels of the leaf trees
+route like signals, without the tree builder's own rule. The leaf nets are
+clock nets again in the saved database. With every upper level on M6 and
+M7, M7 overflowed (2,636 overflows on M7 before the extra iterations on
+the mended RTL), and with the clock layers from M4 the router took the
+trunk down to M5; a long root routed as a signal went to the lower layers
+and put 127 ps on its wire. The top routes with an adjustment of 0.18 and
+30 extra iterations a round (``global_route_adjustment``,
+``global_route_iterations``).
 
 Final database and GDS
 ~~~~~~~~~~~~~~~~~~~~~~

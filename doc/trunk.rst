@@ -37,10 +37,11 @@ shared channels at x = 123.576 um, which lies between the reserved M7
 bands at 117.808 and 129.392 um. The trunk nets and the partition branches
 carry the non-default rule ``clock_trunk``, twice the width and spacing of
 M6 and M7 (0.064 um each). In global routing only the nets with that rule
-are clock nets, routed on M6 and M7 (``min_clock_layer`` and
-``trunk_ndr_name`` in ``flow/eab_top/backend_settings.tcl``), so the
-vertical trunk can take only M7, while the leaf trees route as signals
-without the tree builder's own rule.
+and the leaf trees' nets whose pins span 40 um or more are clock nets,
+routed on M6 and M7 (``min_clock_layer``, ``trunk_ndr_name`` and
+``clock_layer_span`` in ``flow/eab_top/backend_settings.tcl``), so the
+vertical trunk can take only M7, while the rest of the leaf trees route
+as signals without the tree builder's own rule.
 
 ===========================  ===================  ============  =====================================
 Cell                         Master               x, y (um)     Drives

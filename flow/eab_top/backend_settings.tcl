@@ -56,11 +56,14 @@ set link_clock_insertion_range {slow {169.5 208.2} fast {98.0 125.2}}
 
 # Clock nets that do not reach a register directly go on M6 and M7, which
 # puts the trunk on M7 where the reservation leaves tracks. The global
-# route keeps that to the nets with the trunk's rule and routes the upper
-# levels of the leaf trees as signals: with them on M6 and M7 too, M7
-# overflowed, and from M4 the router took the trunk down to M5.
+# route keeps that to the nets with the trunk's rule and to the nets of the
+# leaf trees whose pins span 40 um or more, the roots into the north and
+# south strips among them, and routes the other upper levels of the leaf
+# trees as signals: with all of them on M6 and M7, M7 overflowed, and from
+# M4 the router took the trunk down to M5.
 set min_clock_layer M6
 set trunk_ndr_name clock_trunk
+set clock_layer_span 40
 
 # Timing repair, in ps
 set setup_slack_margin 20
@@ -68,16 +71,18 @@ set hold_slack_margin 15
 
 # Routing
 # The router takes the non-default rule off congested clock nets only
-# between rounds of iterations. At the top the last overflow sits on the
-# partition branches, and 15 iterations a round reached none where 50 had
-# not after three rounds.
-# At 0.25 the release 1.3 run's first route reached no overflow only after
-# 15 extra iterations and with the rule taken off 14 trunk and delay nets,
-# and the incremental route inside the repair stopped ("[ERROR GRT-0232]
-# Routing congestion too high", after "[WARNING GRT-0704] Try reduce the
-# layer adjustment from 25% to 22%"). The top takes the router's figure.
-set global_route_adjustment 0.22
-set global_route_iterations 15
+# between rounds of iterations, and a round that ends with overflow and no
+# congested clock net ends the route. The last overflow sits at the
+# partition column's north-east and south-east corners, where plane 0's
+# and plane 3's logic in the north and south strips turns towards the
+# banks: 15 iterations left nine gcells one track over there, and 30
+# reached none. The repair's incremental routes add buffers at those
+# corners, and at an adjustment of 0.22 they stopped on that congestion
+# (GRT-0232), as they had at 0.25 in release 1.3, each time after the
+# router's "[WARNING GRT-0704] Try reduce the layer adjustment". The top
+# takes the router's figure, 0.18.
+set global_route_adjustment 0.18
+set global_route_iterations 30
 
 # In release 1.0 the ECO found 31 pins over the slew limit at SS on the
 # extracted parasitics that the repair on global routes had passed, so that
@@ -92,6 +97,8 @@ set fill_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
 # take latency from both, and their paths read over 300 ps of hold
 # violation that neither corner has alone. The back end therefore repairs
 # each corner in a session of its own.
+# An SDC of "none" opens the corner without constraints, which
+# constrain_corner reads later in the session.
 proc open_corner {corner {sdc ""}} {
     if {$sdc eq ""} {
         set sdc $::func_sdc
@@ -101,13 +108,19 @@ proc open_corner {corner {sdc ""}} {
         read_liberty $lib
     }
     read_db $::env(INPUT_DB)
-    set ::clock_tree_built 1
-    read_sdc $sdc
     source $::env(PLATFORM_DIR)/setRC.tcl
     set_routing_layers -signal $::min_routing_layer-$::max_routing_layer \
         -clock $::min_clock_layer-$::max_routing_layer
     set_dont_use $::dont_use_cells
     set_wire_rc -clock -layer $::clock_wire_layer
+    if {$sdc ne "none"} {
+        constrain_corner $sdc
+    }
+}
+
+proc constrain_corner {sdc} {
+    set ::clock_tree_built 1
+    read_sdc $sdc
     set_propagated_clock [all_clocks]
 }
 
@@ -126,6 +139,19 @@ proc open_shift_gates {} {
 
 # Open the global route at the slow corner
 # Fast-corner hold is repaired in a session of its own.
+# The router takes as clock nets all nets that the timing graph reaches
+# from a clock source, whatever their signal type, and routes those that
+# reach no register on the clock layers. With the SDC read, that put the
+# upper levels of every leaf tree, of rx_clk and of clk_cfg, 1,447 nets,
+# on M6 and M7, and the mended top's route ended with 2,636 overflows on
+# M7 before its extra iterations. Opened without the SDC, the router found
+# no clock net, only the 16 trunk nets that the stage leaves as clock nets
+# were on M6 and M7, and M7 had 19 overflows. So the route runs before the
+# SDC is read, and the stage reads it for the repair (constrain_route_stage).
 proc open_route_stage {} {
-    open_corner slow
+    open_corner slow none
+}
+
+proc constrain_route_stage {} {
+    constrain_corner $::func_sdc
 }
