@@ -250,6 +250,67 @@ not laid out at this revision, and its sign-off, flat timing and hand-off
 were not run. The 5_7_eco_setup stage and the channel tap's wire have not
 been tried on a routed database.
 
+The global route fixed
+~~~~~~~~~~~~~~~~~~~~~~
+
+In OpenROAD's published source, the global router
+(``GlobalRouter::initClockNets``) marks as clock nets the nets that
+OpenSTA's ``findClkNets`` returns and routes those that reach no register
+on the clock layers; it never clears a type. Trials g1 and g2 agree with
+that (the installed build's source was not read). So the
+stage now opens the database without the SDC, where the router finds no
+clock net and only the nets that the stage leaves as clock nets go on M6
+and M7, and reads the SDC after the route for the repair. Trials of the
+stage on the retime database of the run at 62cf72f, each in a scratch
+folder, with the stage script of the trial:
+
+=====  =============================================  ========  ==================================
+Trial  Change                                         Overflow  Result
+=====  =============================================  ========  ==================================
+i      route before the SDC, 15 iterations            9         GRT-0116 after 15 iterations; nine
+                                                                gcells one track over at the
+                                                                partition column's NE and SE
+                                                                corners
+j      as i, 30 iterations                            0         after 26; setup -33.7, hold -3.0
+                                                                ps before repair; the hold
+                                                                repair's incremental route
+                                                                stopped with GRT-0232
+l      as j, own adjustment of 0.10 in two corner     --        the router read the regions'
+       regions (``set_global_routing_region_...``)              resources at up to 14 times
+                                                                the layer's; stopped
+n      as j, adjustment 0.18                          0         after 18; setup -31.7, hold -76.8
+                                                                ps before repair
+r      as n, leaf-tree nets spanning 40 um or more    0         after 16; setup +7.1, hold -3.3
+       stay clock nets                                          ps before repair, +23.8 and +16.6
+                                                                after; the stage completed
+r2     as r, adjustment 0.22                          0         after 23; setup +2.9, hold -2.7
+                                                                ps before repair; the hold
+                                                                repair's incremental route
+                                                                stopped with GRT-0232
+=====  =============================================  ========  ==================================
+
+Two diagnostic trials (k and m, as j with ``-allow_congestion`` on the
+incremental route) showed that the stop comes inside ``repair_timing
+-hold``, whose parasitics update reroutes the changed nets ("[WARNING
+EST-0165] Exception during parasitic update: GRT-0232"), so that flag on
+the stage's own incremental route does not reach it. The hold repair puts
+buffers at plane 3's input registers in the south strip, next to the
+corner that needed the extra iterations.
+
+Trial n's worst hold paths (trial q, its route with a path report) all end
+at plane 3's edge registers: the root of their leaf tree,
+``net5913``, 89 um from the cluster to the south strip, had lost its
+clock type with the other upper levels and routed as a signal on the lower
+layers, with 126.8 ps of wire delay and 382 ps of slew at its load. With
+every leaf-tree net whose pins span 40 um or more kept as a clock net on
+M6 and M7 (53 nets, most of them leaf nets, which the router routes as
+signals anyway), the hold before repair was -3.3 ps and setup +7.1 ps.
+
+The flow takes r: route before the SDC, leaf-tree nets spanning 40 um or
+more on the clock layers, adjustment 0.18 (the router's own suggestion,
+"[WARNING GRT-0704] Try reduce the layer adjustment from 22% to 18%"), 30
+iterations a round (commit 3243b25).
+
 What is open
 ------------
 

@@ -73,3 +73,8 @@ eab_top,global_route,top_grt_trial_g2_no_iterations_no_sdc,62cf72f trial,,,,,,36
 eab_top,global_route,top_grt_trial_g3_trunk_cut_no_iterations,62cf72f trial,,,,,,4665,,,,
 eab_top,global_route,top_grt_trial_h_trunk_cut,62cf72f trial,,,,,,150,,,,
 eab_top,global_route,top_grt_trial_h2_lowered_drivers_cut,62cf72f trial,,,,,,454,,,,
+eab_top,global_route,top_grt_trial_i_route_before_sdc,62cf72f trial,,,,,,9,,,,
+eab_top,global_route,top_grt_trial_j_route_before_sdc_30_iterations_hold_before_repair,62cf72f trial,,,,,-3.0,0,,,,
+eab_top,global_route,top_grt_trial_n_adjustment_018_hold_before_repair,62cf72f trial,,,,,-76.8,0,,,,
+eab_top,global_route,top_grt_trial_r_long_clock_nets_adjustment_018_hold_before_repair,62cf72f trial,,,,,-3.3,0,,,,
+eab_top,global_route,top_grt_trial_r2_long_clock_nets_adjustment_022_hold_before_repair,62cf72f trial,,,,,-2.7,0,,,,
