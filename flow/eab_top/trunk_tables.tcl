@@ -153,7 +153,7 @@ foreach gate $gates {
 }
 
 # Find the taps and regions
-set taps {free west south north divider enable_link enable_deskew enable_merge}
+set taps {free west south channel north divider enable_link enable_deskew enable_merge}
 set regions {}
 foreach gate $gates {
     dict set regions u_gate_$gate [pin_net u_clocks.u_gate_$gate.u_icg GCLK]
