@@ -311,14 +311,105 @@ more on the clock layers, adjustment 0.18 (the router's own suggestion,
 "[WARNING GRT-0704] Try reduce the layer adjustment from 22% to 18%"), 30
 iterations a round (commit 3243b25).
 
+The layout at 3243b25
+~~~~~~~~~~~~~~~~~~~~~
+
+``make signoff`` in a fresh clone at 3243b25, on the build of the runs
+above. The partition's global route stage ran again, since its script
+changed; at the partition the change does nothing (it names no trunk
+rule), and the stage gave the same figures (setup +9.0 and +23.7 ps, hold
++14.2 and +15.0 ps, before and after repair) in a database that differed
+from the earlier one in 1,390 bytes. The run was stopped, the earlier
+database was put back with its content stamp, and ``make signoff`` ran on,
+so that the partition's later stages and sign-off stood. The top's
+placement and its stages up to 4_9_retime came out byte for byte as at
+62cf72f. The back end from 5_1:
+
+.. code-block:: text
+
+   global_route: setup 7.1 ps, hold -3.3 ps before repair            (421 s)
+   global_route: setup 23.8 ps, hold 16.6 ps after repair
+   detail_route: 0 antenna violations, 0 router violations           (1,879 s)
+   eco: slow func setup 3.1 ps, hold 16.5 ps before repair            5_5_eco_trim
+   eco: slow func 254 trim buffers on 186 of 1012 clk_core leaves
+   eco: fast shift setup 5320.1 ps, hold -11.0 ps before repair       5_5_eco_shift_fast
+   eco: slow func setup 14.5 ps, hold 9.2 ps before repair            5_5_eco_func_slow
+   eco: fast func setup 236.2 ps, hold 7.7 ps after the route         5_5_eco_route (1,614 s)
+   eco: fast func setup 236.2 ps, hold 10.0 ps after the route        5_5_eco (1,057 s)
+   slew_eco: 4 pins over the slew limit; 0 after the route            5_6_slew_eco (1,342 s)
+   eco: slow func setup 8.6 ps, hold 3.3 ps before repair             5_7_eco_setup (1,806 s)
+   eco: slow func setup 8.6 ps, hold 15.6 ps after the route
+
+The last setup pass (5_7_eco_setup) found +8.6 ps of setup at SS on the
+slew ECO's extracted routes and left it there; it repaired the hold
+that the slew ECO's buffers left (+3.3 ps to +15.6 ps at SS).
+
+Sign-off, each level with ``--record``:
+
+.. code-block:: text
+
+   SIGNOFF OPEN eab_link (not signed off): 26 passed; open: sdc
+   SIGNOFF OPEN eab_top (not signed off): 28 passed; open: levels
+   figures: ... power_mw=181.91 period_ns=0.8889 setup_slack_ns=0.008584 hold_slack_ns=0.008262
+            timed_endpoints=42740
+
+The top's levels item is open only because the partition's report says
+OPEN. ``signoff run signoff/eab_link.toml --release`` gave SIGNOFF FAIL
+with 27 checks passing and sdc failing, since a release run takes no
+pending row.
+
+The own scripts on the same build: at the partition, scan flush, both
+reset checks, targets and flat timing pass. At the top, the scan flush
+(16 chains, 22,471 flops, 3,053 shift cycles) and both reset checks pass,
+and two scripts fail on one target each, which they list in
+``signoff/pending``:
+
+.. code-block:: text
+
+   flat_timing: eab_top: func slow: setup 8.6 ps (TNS 0.0), hold 15.6 ps
+   flat_timing: eab_top: func fast: setup 245.7 ps (TNS 0.0), hold 6.6 ps
+   flat_timing: eab_top: shift slow: setup 5075.6 ps (TNS 0.0), hold 13.1 ps
+   flat_timing: eab_top: shift fast: setup 5310.5 ps (TNS 0.0), hold 0.6 ps
+     slow: 141.3 ps, late at u_regs.counters[1].u_counter.count[9]$_SDFFE_PP0P_/CLK (eab_top, ungated),
+       early at u_planes.u_plane3.idle_cycles[4]$_SDFFE_PP0N_/CLK (eab_top, ungated), 10.8 ps credited
+   flat_timing: FAIL clk_core skew 141.3 ps at slow (105.6 ps on late arrivals), limit 100.0 ps, missed
+   targets: eab_top: utilization at the floorplan (now 58.9% with 1156 spare cells of 140.8 um2,
+            58.3% without): 53.4 %, limit 52 +/- 1 %, missed
+
+The skew's early end is a register of the south tap in the south strip
+(x = 18.5 um), whose leaf tree's root, ``net5911`` (130 um, one of the
+nets that now stay on M6 and M7), crosses from the tap to the strip; its
+late end is an ungated register of the north tap in the north strip,
+behind two trim buffers of the ECO. Whether keeping that root on M6 and
+M7 made the south tap early was not measured. The trunk
+tables' check that every clk_core register lies in a region also failed
+on this database, because the measuring script's tap list left out the
+channel tap (29 registers); 92b97d1 adds it. The utilization counts the
+mended RTL's synthesized cells, 2,541 more than release 1.3's, in the
+locked outline.
+
+``make handoff`` wrote all 20 files and ``make handoff-test`` passed.
+``make handoff-lib-check`` failed on four output hold figures of the
+top's slow view:
+
+.. code-block:: text
+
+   check_handoff_lib: FAIL slow: s_axi_bresp[1] rise output hold is 18.8 ps optimistic in the view (limit 17.0 ps)
+   check_handoff_lib: FAIL slow: s_axi_rresp[1] rise output hold is 18.7 ps optimistic in the view (limit 17.0 ps)
+   check_handoff_lib: FAIL 4 AXI figures of the view disagree with the routed top
+
+The routed top has 160.5 and 163.4 ps of output hold slack on those
+ports at SS.
+
 What is open
 ------------
 
-* The top's layout of the mended RTL. The global route has to see only
-  the trunk's 16 nets as clock nets again, for example by routing before
-  the SDC is read and giving those nets the clock layers some other way,
-  and the congestion at the partition column's corners has to be judged
-  again once that holds.
-* The partition's sdc item (a 'tool:' row in ``signoff/pending``).
-* The release 1.3 candidate's two top misses (setup at SS by 2.5 ps, and
-  one M7 spacing miss) stay unverified, since their fixes were not reached.
+* The partition's sdc item (a 'tool:' row in ``signoff/pending``), which
+  signoff 1.6d still refuses.
+* The block-wide clk_core skew, 141.3 ps at SS against 100 ps, between the
+  south tap's registers in the south strip and the north tap's in the
+  north strip.
+* The top's utilization at the floorplan, 53.4% against 52 +/- 1%, which
+  the mended RTL's cells set in the locked outline.
+* The top's slow Liberty view, up to 18.8 ps optimistic on two AXI
+  outputs' hold against the hand-off check's 17.0 ps.
