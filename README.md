@@ -22,9 +22,9 @@ off.
 The RTL at this revision mends five faults of release, deskew and the
 schedule, each with a testbench case that fails on the RTL before it
 (commits 7dd6287 and 7a5134f), and the constraints mend two faults
-(section Mended RTL). Both levels are laid out again from it in one
-`make signoff` run in a fresh clone (layout commit 3243b25), and neither
-is signed off:
+(section Mended RTL). Both levels are laid out again from it in a fresh
+clone (layout commit 3243b25; section Mended RTL lists the runs), and
+neither is signed off:
 
 - eab_link gives SIGNOFF OPEN: 26 checks pass and sdc is open on one
   item, which the sign-off command itself refuses (source latency on a
@@ -38,6 +38,9 @@ is signed off:
   at SS against 100 ps, and the top's utilization at the floorplan, 53.4%
   against 52 +/- 1%, since the mended RTL adds about 2,500 cells inside
   the locked outline. Flat setup and hold are met in both modes.
+- The hand-off views are written, and the check of the top's AXI Liberty
+  arcs against the routed top fails on two output holds, up to 18.8 ps
+  optimistic against 17.0 ps (section Hand-off views).
 
 At the top the testbench passes all twelve runs on the mended RTL, with
 line and branch coverage of 99.5% and 98.6% and 96.7% and 95.0% of the
