@@ -141,13 +141,11 @@ proc open_shift_gates {} {
 # Fast-corner hold is repaired in a session of its own.
 # The router takes as clock nets all nets that the timing graph reaches
 # from a clock source, whatever their signal type, and routes those that
-# reach no register on the clock layers. With the SDC read, that put the
-# upper levels of every leaf tree, of rx_clk and of clk_cfg, 1,447 nets,
-# on M6 and M7, and the mended top's route ended with 2,636 overflows on
-# M7 before its extra iterations. Opened without the SDC, the router found
-# no clock net, only the 16 trunk nets that the stage leaves as clock nets
-# were on M6 and M7, and M7 had 19 overflows. So the route runs before the
-# SDC is read, and the stage reads it for the repair (constrain_route_stage).
+# reach no register on the clock layers; with the SDC read, every upper
+# level of every tree went on M6 and M7 and M7 overflowed. So the route
+# runs before the SDC is read, only the nets that the stage keeps as clock
+# nets go on M6 and M7, and the stage reads the SDC for the repair
+# (constrain_route_stage).
 proc open_route_stage {} {
     open_corner slow none
 }
