@@ -209,22 +209,56 @@ if {[info exists clock_buffers]} {
 
 # Trim the early clock leaves
 # The tree is balanced on placement estimates, so in the trim pass
-# (ECO_TRIM names the clock) every leaf whose registers come more than 12
-# ps before the mean late arrival of all the clock's registers on the
-# extracted parasitics gets delay buffers ahead of its driver, one for each
-# 16 ps and three at most. A leaf more than 60 ps early is clocked early on
-# purpose (the clk_cfg divider) and stays as it is.
+# (ECO_TRIM names the clock) every leaf whose registers come more than half
+# a delay step before the mean late arrival of all the clock's registers on
+# the extracted parasitics gets a delay buffer ahead of its driver for each
+# step in the gap, three at most. The step is the delay that the balance's
+# delay buffers take here: a fixed 16 ps against about 27 ps at SS put a
+# north leaf 33 ps early 27 ps past the mean. A register that clocks a
+# generated clock's source is clocked early on purpose and keeps its leaf.
 if {[info exists ::env(ECO_TRIM)] && $::env(ECO_TRIM) ne "" && [info exists clock_buffers]} {
+    set dividers {}
+    foreach clock [get_clocks *] {
+        if {[get_property $clock is_generated]} {
+            foreach source [get_property $clock sources] {
+                foreach start [get_fanin -to $source -flat -startpoints_only] {
+                    lappend dividers [get_full_name $start]
+                }
+            }
+        }
+    }
+    set step_sum 0.0
+    set step_count 0
+    foreach inst [get_cells -quiet clk_*_delay*] {
+        set name [get_full_name $inst]
+        set in [get_property [get_pins $name/A] arrival_max_rise]
+        set out [get_property [get_pins $name/Y] arrival_max_rise]
+        if {[string is double -strict $in] && [string is double -strict $out]} {
+            set step_sum [expr {$step_sum + $out - $in}]
+            incr step_count
+        }
+    }
+    if {$step_count == 0} {
+        error "eco: no delay buffer to measure the trim step on"
+    }
+    set trim_step [expr {$step_sum / $step_count}]
     set leaf_arrivals [dict create]
     set sum 0.0
     set count 0
+    set kept 0
     foreach pin [all_registers -clock $::env(ECO_TRIM) -clock_pins] {
         set arrival [get_property $pin arrival_max_rise]
         if {![string is double -strict $arrival] || abs($arrival) > 1e6} continue
         set net [$block findNet [get_full_name [get_nets -of_objects $pin]]]
-        dict lappend leaf_arrivals [$net getName] $arrival
+        if {[get_full_name $pin] in $dividers} {
+            dict set leaf_arrivals [$net getName] held
+            incr kept
+            continue
+        }
         set sum [expr {$sum + $arrival}]
         incr count
+        if {[dict exists $leaf_arrivals [$net getName]] && [dict get $leaf_arrivals [$net getName]] eq "held"} continue
+        dict lappend leaf_arrivals [$net getName] $arrival
     }
     if {$count == 0} {
         error "eco: no register on clock $::env(ECO_TRIM) to trim"
@@ -234,6 +268,7 @@ if {[info exists ::env(ECO_TRIM)] && $::env(ECO_TRIM) ne "" && [info exists cloc
     set trimmed 0
     set trimmed_leaves 0
     dict for {name arrivals} $leaf_arrivals {
+        if {$arrivals eq "held"} continue
         set net [$block findNet $name]
         set driver ""
         foreach iterm [$net getITerms] {
@@ -243,8 +278,8 @@ if {[info exists ::env(ECO_TRIM)] && $::env(ECO_TRIM) ne "" && [info exists cloc
         }
         if {$driver eq "" || [[$driver getMaster] getName] ni $clock_buffers} continue
         set early [expr {$mean - [tcl::mathfunc::max {*}$arrivals]}]
-        if {$early <= 12.0 || $early > 60.0} continue
-        set steps [expr {min(3, max(1, round($early / 16.0)))}]
+        if {$early <= 0.5 * $trim_step} continue
+        set steps [expr {min(3, max(1, round($early / $trim_step)))}]
         set box [$driver getBBox]
         for {set step 0} {$step < $steps} {incr step} {
             insert_buffer -buffer_cell $delay_buffer -net [[[$driver findITerm A] getNet] getName] \
@@ -255,6 +290,8 @@ if {[info exists ::env(ECO_TRIM)] && $::env(ECO_TRIM) ne "" && [info exists cloc
         }
         incr trimmed_leaves
     }
+    puts [format "eco: %s trim step %.1f ps, %d generated clock source registers kept on their leaves" $pass \
+        $trim_step $kept]
     puts [format "eco: %s %d trim buffers on %d of %d %s leaves, mean late arrival %.1f ps" $pass $trimmed \
         $trimmed_leaves [dict size $leaf_arrivals] $::env(ECO_TRIM) $mean]
 }

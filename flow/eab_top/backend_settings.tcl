@@ -35,20 +35,15 @@ set clock_root_buffer BUFx12_ASAP7_75t_L
 
 # Routed offsets, in ps
 # The balance times the trees on placement estimates, with every clock wire
-# on M5. On global routes and in the routed top most regions arrive 17 to
-# 24 ps earlier than that, but the trees in the north and south strips,
-# whose long wires the router takes round the partitions, arrive 30 to 50
-# ps later than the rest, and the partition flops about 12 ps earlier.
-# The offsets are the means of those differences on the global routes of
-# release 1.0 and of two trial runs of the present trees (north +36, +42
-# and +49 ps, south +38 and +46 ps, partitions -9, -12 and -12 ps). The
-# balance aims each region that much off the target.
-# Plane 0's edge registers, whose root reaches them in the north strip,
-# came out the same way: 536.5 ps (median) on the global routes of the
-# release 1.3 trial against 485.1 ps for plane 3's edge and 485.4 ps for
-# plane 1, 43 ps later than on the estimate relative to those regions. In
-# the routed release 1.3 candidate they were 35 ps after their bank.
-set routed_offset {north 42 south 42 deskew0_edge 42 link -10}
+# on M5. On the extracted routes of the top at 3243b25, before the ECO,
+# plane 3's edge registers arrived 37 ps later than that, plane 3's banks
+# 11 ps and the north strip 9 ps, and the other regions within 8 ps, apart
+# from the south and west taps, which came 10 and 29 ps early. The
+# balance aims the late regions that much early. An early region is left
+# to the ECO's leaf trim, which can add delay but never remove it.
+# In flat timing the partitions' clk_core flops came 7 ps after their pin's
+# estimate plus the view's latest insertion.
+set routed_offset {north 9 deskew3 11 deskew3_edge 37 link 7}
 
 # clk_core insertion inside the routed partition at each corner, in ps,
 # from its pin to its earliest and latest flop

@@ -178,10 +178,12 @@ proc delay_root {root name} {
 }
 
 # Balance the regions and the partitions
-# A partition's flops are clocked its own insertion after its pin. Each
-# group is expected at its estimate plus its routed offset, the latest
-# sets the target, and the others get delay buffers at their root until
-# their expected mean comes within half a buffer of it. The four partition
+# A partition's flops are expected at its pin plus its latest insertion,
+# since skew compares late arrivals and the partition's clk_core flops sit
+# at the late end of its range. Each group is expected at its estimate
+# plus its routed offset, the latest sets the target, and the others get
+# delay buffers at their root until their expected mean comes within half
+# a buffer of it. The four partition
 # branches always get the same number, so they stay matched. The first
 # buffer goes in 8 ps short of the target, and each further one only while
 # a step as long as the last one brings the mean closer.
@@ -192,8 +194,8 @@ proc routed_offset {region} {
     return 0.0
 }
 
-lassign [dict get $link_clock_insertion_range slow] link_early link_late
-set link_insertion [expr {($link_early + $link_late) / 2.0 + [routed_offset link]}]
+set link_late [lindex [dict get $link_clock_insertion_range slow] 1]
+set link_insertion [expr {$link_late + [routed_offset link]}]
 set target [expr {[link_pin_mean] + $link_insertion}]
 dict for {region root} $regions {
     set target [expr {max($target, [mean_leaf_arrival $root] + [routed_offset $region])}]
