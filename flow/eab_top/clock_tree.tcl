@@ -38,6 +38,53 @@ puts "clock_tree: trees on $tree_nets"
 clock_tree_synthesis -clk_nets $tree_nets -sink_clustering_enable -repair_clock_nets \
     -buf_list $clock_buffers -root_buf $clock_root_buffer
 
+# Hang the forwarded clock on the register tree
+# The tree builder gives the clk_cfg_out port buffer a tree of its own from
+# the configuration mux, so that port and the AXI registers share no cell
+# after the mux. The hand-off view's output arcs carry no derate, so a
+# parent that times them is optimistic on output hold by a twentieth of
+# the cell delay on both branches: 18.8 ps at SS at 3243b25, with 90 ps on
+# the port's branch. The port buffer therefore moves onto the net of the
+# register tree's root buffer, and its own tree is removed.
+proc net_driver {net} {
+    foreach term [$net getITerms] {
+        if {[$term isOutputSignal]} {
+            return [$term getInst]
+        }
+    }
+    error "clock_tree: [$net getName] has no driver"
+}
+
+set port_buffer [net_driver [[$block findBTerm clk_cfg_out] getNet]]
+set port_tree {}
+set net [[$port_buffer findITerm A] getNet]
+while {[$net getName] ne [$cfg_net getName]} {
+    set driver [net_driver $net]
+    if {![string match BUF* [[$driver getMaster] getName]] || [llength [$net getITerms]] != 2} {
+        error "clock_tree: [$net getName] on the way to clk_cfg_out is not a buffer's own net"
+    }
+    lappend port_tree $driver
+    set net [[$driver findITerm A] getNet]
+}
+set register_root ""
+foreach term [$cfg_net getITerms] {
+    set inst [$term getInst]
+    if {[$term isInputSignal] && $inst ni $port_tree && [string match BUF* [[$inst getMaster] getName]]} {
+        set register_root [[$inst findITerm Y] getNet]
+    }
+}
+if {$register_root eq "" || ![llength $port_tree]} {
+    error "clock_tree: no register tree root or no port tree on [$cfg_net getName]"
+}
+[$port_buffer findITerm A] disconnect
+[$port_buffer findITerm A] connect $register_root
+foreach buffer $port_tree {
+    set output [[$buffer findITerm Y] getNet]
+    odb::dbInst_destroy $buffer
+    odb::dbNet_destroy $output
+}
+puts "clock_tree: [$port_buffer getName] hangs on [$register_root getName], [llength $port_tree] buffers of its own tree removed"
+
 # Legalize the trees
 set_placement_padding -global -left 1 -right 1
 detailed_placement
