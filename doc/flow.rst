@@ -146,11 +146,16 @@ list, which the balance stage has normally done already. The first route
 takes up every net that the earlier passes left unwired, and in one run it
 lost 14.8 ps of hold at FF on them, so a second functional pass at the
 fast corner (``5_5_eco_route`` before ``5_5_eco``) repairs hold on the
-extracted routes and routes only its own changes. The first pass (``ECO_TRIM=clk_core``) delays every clk_core leaf
-whose registers come 12 to 60 ps before the mean late arrival of the
-clock's registers on the extracted parasitics, with one BUFx4 ahead of its
-driver for each 16 ps and three at most, because the tree was balanced on
-placement estimates. The later passes repair the hold that this moves. A pass with
+extracted routes and routes only its own changes. The first pass (``ECO_TRIM=clk_core``) balances clk_core on the
+extracted parasitics, because the tree was balanced on placement
+estimates. It aims at the partitions' flops, their pins' mean late
+arrival plus the view's latest insertion and the routed offset. A region
+whose latest register comes more than a step after the aim loses
+delay buffers at its root, one a step, and then every leaf whose registers
+come more than half a step before the aim gets one BUFx4 ahead of its
+driver for each step in the gap, three at most. The step is the mean delay
+of the balance's delay buffers on the same parasitics, and the leaf of the
+clk_cfg divider, which drives a generated clock, is left as it is. The later passes repair the hold that this moves. A pass with
 nothing to repair copies its input. The clock trunk, tree and balance
 stages (``clock_trunk.tcl``, ``clock_tree.tcl`` and ``clock_balance.tcl``)
 share the procedures ``find_inst``, ``pin_net``, ``tap_net`` and
@@ -431,11 +436,15 @@ Clock                 Mode        Period         Source
 ====================  ==========  =============  ============================================
 rx_clk                func        1,204.7        rx_clk, through ``u_rx_clock_mux``
 clk_core              func        888.9          clk_core
-scan_clk              shift       10,000         scan_clk and clk_core, and through the mux
+scan_clk              shift       10,000         clk_core
+scan_clk_pin          shift       10,000         scan_clk, through the mux, 20 to 55 ps late
 ====================  ==========  =============  ============================================
 
-Setup uncertainty is 36 ps on rx_clk, 27 ps on clk_core and 300 ps on
-scan_clk, and hold uncertainty is 8 ps. In func, test_mode, scan_en and
+scan_clk_pin has scan_clk's waveform, and its source latency is the lag
+of the top's scan clock gate, so the paths between the two pins are timed
+as synchronous with the lag in force. Setup uncertainty is 36 ps on
+rx_clk, 27 ps on clk_core and 300 ps on both scan clocks, and hold
+uncertainty is 8 ps. In func, test_mode, scan_en and
 scan_clk are held at 0. In shift, test_mode and scan_en are held at 1, and
 rx_clk is held at 0 because the mux passes scan_clk.
 
@@ -478,15 +487,17 @@ rx_rst_n            max 600        asynchronous, bounded to half an rx_clk perio
                                    pin to the first synchronizer stage.
 scan_in[0]          input 482      40% of rx_clk, the clock of chain 0, in func.
 scan_in[1]          input 356      40% of clk_core, the clock of chain 1, in func.
-every port, shift   40%            4,000 ps in and out on scan_clk, as at the top level.
-                                   The outputs count from the clock pins.
+every port, shift   40%            4,000 ps in and out, as at the top level. The inputs
+                                   count from scan_clk_pin and the outputs from the clock
+                                   pins.
 ==================  =============  ==========================================================
 
-In shift the scan_clk pin carries the top's lag as source latency, and the
-register nearest scan_clk's mean arrival is an rx flop behind that pin. Its
-late latency would ask the outputs, which mostly leave clk_core flops, for
-hold delay that costs their functional setup at SS (12.6 ps short on
-lnk_data[102] in a trial build), so the shift outputs are judged against
+In shift the inputs count from the register nearest scan_clk_pin's mean
+arrival, an rx flop, since the rx flops are most of the scan flops. The
+outputs mostly leave clk_core flops, and counted from that register they
+would take scan_clk_pin's late latency and ask for hold delay that costs
+their functional setup at SS (12.6 ps short on lnk_data[102] in a trial
+build), so they count from the clk_core pin's edge and are judged against
 the pin (``against = "pin"``).
 
 The minimum delays are 0, which is no easier than the top level's. The

@@ -303,8 +303,9 @@ partitions through their open regional gates. Each partition takes its
 clk_core pin from its own clk_core branch, and its scan_clk pin from the
 same branch through the scan clock gate, so the scan_clk pin lags the
 clk_core pin by the gate, 45 to 53 ps at SS and 22 to 26 ps at FF on the
-placed top. The partition's shift constraints carry that lag as source
-latency on scan_clk (20 ps early, 55 ps late). clk_cfg_out forwards scan_clk in shift. In
+placed top. The partition's shift constraints give the scan_clk pin a
+clock of its own, scan_clk_pin, with scan_clk's waveform and that lag as
+source latency (20 ps early, 55 ps late). clk_cfg_out forwards scan_clk in shift. In
 functional mode hold test_mode and scan_en at 0. scan_clk may then be held
 at 0, and each scan_out is 0.
 

@@ -15,8 +15,9 @@ scan_clk in shift mode. The top drives scan_clk from the partition's own
 clk_core branch through a gate with test_mode, so in shift both clock pins
 carry one clock, the scan_clk pin lagging by the gate (about 45 to 53 ps at
 SS and 22 to 26 ps at FF on the placed top). The shift SDC gives the
-scan_clk pin that lag as source latency, 20 ps early and 55 ps late, so the
-partition's sign-off and its hand-off constraints time both sides with it.
+scan_clk pin a clock of its own, scan_clk_pin, with scan_clk's waveform and
+that lag as source latency, 20 ps early and 55 ps late, so the partition's
+sign-off and its hand-off constraints time both sides with it.
 rx_rst_n is synchronized on that clock. core_rst_n is
 already synchronous to clk_core and is used as it arrives.
 

@@ -94,21 +94,23 @@ The partition view carries the partition's own clk_core insertion (167.9
 to 207.1 ps slow, 96.7 to 125.3 ps fast, from its routed database), so a
 partition's flops are clocked that long after its pin. The balance stage
 takes the latest group as its target, which is the partitions at their
-pin arrival plus the mean internal insertion, and adds BUFx4 delay buffers
-after each gate or tap until the group's mean leaf arrival is within 8 ps
-of it. It then delays each enable tap to its regions' leaves.
+pin arrival plus the latest internal insertion, since skew compares late
+arrivals and the partitions' clk_core flops sit at the late end of that
+range. It adds BUFx4 delay buffers after each gate or tap until the
+group's mean leaf arrival is within 8 ps of it. It then delays each enable
+tap to its regions' leaves.
 
-The balance works on placement estimates with every clock wire on M5. On
-global routes most regions then arrive 17 to 24 ps earlier, but the
-trees in the north and south strips, whose long wires the router takes
-round the partitions, 30 to 50 ps later than the rest, and the partition
-flops about 12 ps earlier. Each group is therefore aimed off the target by
-its routed offset (``routed_offset`` in
-``flow/eab_top/backend_settings.tcl``): +42 ps for the north and south taps
-and for plane 0's edge registers, whose root reaches them in the north
-strip, and -10 ps for the partition flops, the means measured on the global routes
-of release 1.0 and of two trial runs (for plane 0's edge registers, on the
-global routes of a release 1.3 trial). Where a tap or root buffer drives a
+The balance works on placement estimates with every clock wire on M5.
+Routed, with the long roots on M6 and M7, most regions then come within
+8 ps of the estimate, but some arrive later, and each of those is aimed
+off the target by its routed offset (``routed_offset`` in
+``flow/eab_top/backend_settings.tcl``): +37 ps for plane 3's edge
+registers, +11 ps for plane 3's banks, +9 ps for the north tap and +7 ps
+for the partition flops, measured on the extracted routes of the layout
+at 3243b25 before its ECO and, for the partitions, in its flat timing.
+A region that routes early, such as the south and west taps there (10 and
+29 ps), is not aimed late, because a late region cannot be mended after
+routing, while the ECO's leaf trim lifts an early one. Where a tap or root buffer drives a
 region, its delay buffers stand ahead of it, so that the buffer drives the
 wire to the tree, and the taps and roots whose trees hang 100 um or more
 away (west, south and the deskew edge roots) are BUFx12f. After the
@@ -149,9 +151,13 @@ registers in release 1.0.
 
 The clk_cfg tree is built on the output of the shift-mode mux
 ``u_clocks.u_cfg_mux``, which follows the divider buffer ``u_clocks.u_cfg_buf``
-where clk_cfg is defined. The same net drives the port buffer of
-clk_cfg_out, so the forwarded clock leaves from the north strip beside its
-pin. The clk_cfg divider ``u_clocks.cfg_divider`` gets its own tap and is
+where clk_cfg is defined. The tree builder gives the port buffer of clk_cfg_out a
+tree of its own from that net, and the tree stage moves the port buffer
+onto the net of the register tree's root buffer instead and removes that
+tree. The forwarded clock then leaves from the north strip beside its pin
+and shares the root buffer with the AXI registers, which keeps the
+hand-off view's output hold within its check (see the integration notes,
+section Hand-off views). The clk_cfg divider ``u_clocks.cfg_divider`` gets its own tap and is
 clocked early on purpose. Paths between clk_cfg and clk_core are timed in one
 clk_core period, so the divider is delayed only until the clk_cfg
 registers, which come a clock-to-output, the divider buffer, the cfg mux

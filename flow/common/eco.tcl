@@ -210,9 +210,8 @@ if {[info exists clock_buffers]} {
 # Trim the early clock leaves
 # The tree is balanced on placement estimates, so in the trim pass
 # (ECO_TRIM names the clock) every leaf whose registers come more than half
-# a delay step before the mean late arrival of all the clock's registers on
-# the extracted parasitics gets a delay buffer ahead of its driver for each
-# step in the gap, three at most. The step is the delay that the balance's
+# a delay step before the aim on the extracted parasitics gets a delay
+# buffer ahead of its driver for each step in the gap, three at most. The step is the delay that the balance's
 # delay buffers take here: a fixed 16 ps against about 27 ps at SS put a
 # north leaf 33 ps early 27 ps past the mean. A register that clocks a
 # generated clock's source is clocked early on purpose and keeps its leaf.
@@ -242,6 +241,87 @@ if {[info exists ::env(ECO_TRIM)] && $::env(ECO_TRIM) ne "" && [info exists cloc
         error "eco: no delay buffer to measure the trim step on"
     }
     set trim_step [expr {$step_sum / $step_count}]
+
+    # Aim at the partitions' flops where the level has partitions
+    # Their clk_core flops come the partition's latest insertion after its
+    # pin, and skew compares every register with them. Elsewhere the aim is
+    # the mean late arrival of the clock's registers.
+    set aim ""
+    set link_pins [get_pins -quiet u_link*/clk_core]
+    if {[info exists link_clock_insertion_range] && [llength $link_pins]} {
+        set pin_sum 0.0
+        foreach pin $link_pins {
+            set pin_sum [expr {$pin_sum + [get_property $pin arrival_max_rise]}]
+        }
+        set link_offset [expr {[dict exists $routed_offset link] ? [dict get $routed_offset link] : 0.0}]
+        set aim [expr {$pin_sum / [llength $link_pins] + [lindex [dict get $link_clock_insertion_range $corner] 1] \
+            + $link_offset}]
+    }
+
+    # Take root delay off late regions
+    # The balance aims each region on placement estimates and puts its
+    # delay buffers at the region's root (clk_REGION_delayN). While the
+    # latest register below such a chain comes more than a step after the
+    # aim, one buffer of the chain is removed, as long as the region's mean
+    # stays within the three steps that the leaf trim can add. A region
+    # moves only that late, since its early leaves then each take a trim
+    # buffer. The partition branches stay matched, and the divider and the
+    # enable taps keep their own aims.
+    if {$aim ne ""} {
+        set chains [dict create]
+        foreach inst [$block getInsts] {
+            if {[regexp {^clk_(.+)_delay\d+$} [$inst getName] -> region]
+                && ![regexp {^(link|enable_|divider)} $region]} {
+                dict lappend chains $region $inst
+            }
+        }
+        set taken 0
+        dict for {region buffers} $chains {
+            set sinks {}
+            set pending [list [[[lindex $buffers 0] findITerm Y] getNet]]
+            while {[llength $pending]} {
+                set net [lindex $pending 0]
+                set pending [lrange $pending 1 end]
+                foreach term [$net getITerms] {
+                    if {[$term isOutputSignal]} continue
+                    set inst [$term getInst]
+                    set master [[$inst getMaster] getName]
+                    if {[[$term getMTerm] getName] eq "CLK" && [string match SDFH* $master]} {
+                        lappend sinks [get_pins [$inst getName]/CLK]
+                    } elseif {[string match BUF* $master]} {
+                        set next [[$inst findITerm Y] getNet]
+                        if {$next ne "NULL"} {
+                            lappend pending $next
+                        }
+                    }
+                }
+            }
+            if {![llength $sinks]} continue
+            while {[llength $buffers]} {
+                set arrivals [lmap pin $sinks {get_property $pin arrival_max_rise}]
+                set latest [tcl::mathfunc::max {*}$arrivals]
+                set region_mean [expr {[tcl::mathfunc::double [::tcl::mathop::+ {*}$arrivals]] / [llength $arrivals]}]
+                if {$latest - $aim <= $trim_step || $region_mean - $trim_step < $aim - 2.5 * $trim_step} break
+                set buffer [lindex $buffers 0]
+                set buffers [lrange $buffers 1 end]
+                set input [[$buffer findITerm A] getNet]
+                set output [[$buffer findITerm Y] getNet]
+                foreach term [$output getITerms] {
+                    if {![$term isOutputSignal]} {
+                        $term disconnect
+                        $term connect $input
+                    }
+                }
+                odb::dbInst_destroy $buffer
+                odb::dbNet_destroy $output
+                incr taken
+                puts [format "eco: %s %s region's latest register at %.1f ps, mean %.1f ps, one root delay buffer removed" \
+                    $pass $region $latest $region_mean]
+            }
+        }
+        puts [format "eco: %s aim %.1f ps at the partitions' flops, %d root delay buffers removed" $pass $aim $taken]
+    }
+
     set leaf_arrivals [dict create]
     set sum 0.0
     set count 0
@@ -264,6 +344,9 @@ if {[info exists ::env(ECO_TRIM)] && $::env(ECO_TRIM) ne "" && [info exists cloc
         error "eco: no register on clock $::env(ECO_TRIM) to trim"
     }
     set mean [expr {$sum / $count}]
+    if {$aim eq ""} {
+        set aim $mean
+    }
     set dbu [$block getDbUnitsPerMicron]
     set trimmed 0
     set trimmed_leaves 0
@@ -277,7 +360,7 @@ if {[info exists ::env(ECO_TRIM)] && $::env(ECO_TRIM) ne "" && [info exists cloc
             }
         }
         if {$driver eq "" || [[$driver getMaster] getName] ni $clock_buffers} continue
-        set early [expr {$mean - [tcl::mathfunc::max {*}$arrivals]}]
+        set early [expr {$aim - [tcl::mathfunc::max {*}$arrivals]}]
         if {$early <= 0.5 * $trim_step} continue
         set steps [expr {min(3, max(1, round($early / $trim_step)))}]
         set box [$driver getBBox]
@@ -292,8 +375,8 @@ if {[info exists ::env(ECO_TRIM)] && $::env(ECO_TRIM) ne "" && [info exists cloc
     }
     puts [format "eco: %s trim step %.1f ps, %d generated clock source registers kept on their leaves" $pass \
         $trim_step $kept]
-    puts [format "eco: %s %d trim buffers on %d of %d %s leaves, mean late arrival %.1f ps" $pass $trimmed \
-        $trimmed_leaves [dict size $leaf_arrivals] $::env(ECO_TRIM) $mean]
+    puts [format "eco: %s %d trim buffers on %d of %d %s leaves, mean late arrival %.1f ps, aim %.1f ps" $pass \
+        $trimmed $trimmed_leaves [dict size $leaf_arrivals] $::env(ECO_TRIM) $mean $aim]
 }
 
 # Repair setup at the slow corner and hold at each
