@@ -150,16 +150,18 @@ banks, plane 0's edge registers were clocked up to 55 ps after its bank
 registers in release 1.0.
 
 The clk_cfg tree is built on the output of the shift-mode mux
-``u_clocks.u_cfg_mux``, which follows the divider buffer ``u_clocks.u_cfg_buf``
-where clk_cfg is defined. The tree builder gives the port buffer of clk_cfg_out a
-tree of its own from that net, and the tree stage moves the port buffer
-onto the net of the register tree's root buffer instead and removes that
-tree. The forwarded clock then leaves from the north strip beside its pin
-and shares the root buffer with the AXI registers, which keeps the
-hand-off view's output hold within its check (see the integration notes,
-section Hand-off views). The clk_cfg divider ``u_clocks.cfg_divider`` gets its own tap and is
-clocked early on purpose. Paths between clk_cfg and clk_core are timed in one
-clk_core period, so the divider is delayed only until the clk_cfg
+``u_clocks.u_cfg_mux``, which follows the divider buffer
+``u_clocks.u_cfg_buf`` where clk_cfg is defined. The tree builder gives
+the port buffer of clk_cfg_out a tree of its own from that net, and the
+tree stage moves the port buffer onto the net of the register tree's root
+buffer and removes that tree. The forwarded clock then leaves from the
+north strip beside its pin and shares the root buffer with the AXI
+registers. The hand-off view's output arcs carry no derate, so the less
+cell delay the two branches have apart, the closer its output hold comes
+to the routed block's (Kalamazoo-EAB integration notes, Hand-off views).
+The clk_cfg divider ``u_clocks.cfg_divider`` gets its own tap and is
+clocked early on purpose. Paths between clk_cfg and clk_core are timed in
+one clk_core period, so the divider is delayed only until the clk_cfg
 registers, which come a clock-to-output, the divider buffer, the cfg mux
 and a tree later, are clocked with the clk_core leaves.
 
