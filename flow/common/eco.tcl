@@ -322,11 +322,16 @@ if {[info exists ::env(ECO_TRIM)] && $::env(ECO_TRIM) ne "" && [info exists cloc
         puts [format "eco: %s aim %.1f ps at the partitions' flops, %d root delay buffers removed" $pass $aim $taken]
     }
 
+    # Trim the leaves of the level's own registers and SRAMs
+    # A partition's clock pin is timed as a register's, but its flops set
+    # the aim, and its branch has no leaf of this level.
+    set partitions [lmap pin $link_pins {get_full_name [get_cells -of_objects $pin]}]
     set leaf_arrivals [dict create]
     set sum 0.0
     set count 0
     set kept 0
     foreach pin [all_registers -clock $::env(ECO_TRIM) -clock_pins] {
+        if {[get_full_name [get_cells -of_objects $pin]] in $partitions} continue
         set arrival [get_property $pin arrival_max_rise]
         if {![string is double -strict $arrival] || abs($arrival) > 1e6} continue
         set net [$block findNet [get_full_name [get_nets -of_objects $pin]]]
