@@ -4,7 +4,7 @@ eab_link,core_area_um2,3599.04
 eab_link,die_area_um2,3784.73
 eab_link,excepted_endpoints,300
 eab_link,exceptions,20
-eab_link,hold_slack_ns,0.009119
+eab_link,hold_slack_ns,0.009325
 eab_link,max_delays_ns,1.8889
 eab_link,period_ns,0.8889
 eab_link,power_mw,9.77766
