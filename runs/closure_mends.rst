@@ -401,15 +401,14 @@ top's slow view:
 The routed top has 160.5 and 163.4 ps of output hold slack on those
 ports at SS.
 
-What is open
-------------
+What was left open
+------------------
 
-* The partition's sdc item (a 'tool:' row in ``signoff/pending``), which
-  signoff 1.6d still refuses.
-* The block-wide clk_core skew, 141.3 ps at SS against 100 ps, between the
-  south tap's registers in the south strip and the north tap's in the
-  north strip.
-* The top's utilization at the floorplan, 53.4% against 52 +/- 1%, which
-  the mended RTL's cells set in the locked outline.
-* The top's slow Liberty view, up to 18.8 ps optimistic on two AXI
-  outputs' hold against the hand-off check's 17.0 ps.
+The layout at 3243b25 left four items open: the partition's sdc item,
+the block-wide clk_core skew (141.3 ps at SS against 100 ps), the top's
+utilization at the floorplan (53.4% against 52 +/- 1%, which the mended
+RTL's cells set in the outline fixed at RTL freeze) and the top's slow
+Liberty view (up to 18.8 ps optimistic on two AXI output holds against
+the hand-off check's 17.0 ps). The run record "Block-wide skew, the slow
+view and the partition's shift clocks" takes up the first, second and
+fourth in a new run of the top's back end.
