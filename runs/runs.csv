@@ -80,3 +80,5 @@ eab_top,global_route,top_grt_trial_r_long_clock_nets_adjustment_018_hold_before_
 eab_top,global_route,top_grt_trial_r2_long_clock_nets_adjustment_022_hold_before_repair,62cf72f trial,,,,,-2.7,0,,,,
 eab_top,global_route,top_mends_3243b25,3243b25,23.8,,,,16.6,0,,,,
 eab_top,final,top_mends_3243b25,3243b25,8.6,0.0,,,8.3,0,7598.6,48623,75.6,0
+eab_top,global_route,top_mends_e4fea64,5ee83fe,-18.4,,,,19.4,0,,,,
+eab_top,final,top_mends_e4fea64,e4fea64,12.4,0.0,,,9.8,0,7605.1,48793,75.6,2

@@ -13,16 +13,16 @@ eab_link,synth_cells,12658
 eab_link,timed_endpoints,13054
 eab_link,wire_length_um,86291.7
 eab_top,bench_egress_gbps,424.53
-eab_top,cell_area_um2,7598.57
+eab_top,cell_area_um2,7605.09
 eab_top,core_area_um2,38435.1
 eab_top,die_area_um2,38576.7
 eab_top,excepted_endpoints,24
 eab_top,exceptions,17
-eab_top,hold_slack_ns,0.008262
+eab_top,hold_slack_ns,0.009787
 eab_top,max_delays_ns,3.8714
 eab_top,period_ns,0.8889
-eab_top,power_mw,181.914
-eab_top,setup_slack_ns,0.008584
+eab_top,power_mw,181.603
+eab_top,setup_slack_ns,0.012439
 eab_top,synth_cells,38316
 eab_top,timed_endpoints,42740
-eab_top,wire_length_um,452727
+eab_top,wire_length_um,457019

@@ -22,25 +22,35 @@ off.
 The RTL at this revision mends five faults of release, deskew and the
 schedule, each with a testbench case that fails on the RTL before it
 (commits 7dd6287 and 7a5134f), and the constraints mend two faults
-(section Mended RTL). Both levels are laid out again from it in a fresh
-clone (layout commit 3243b25; section Mended RTL lists the runs), and
-neither is signed off:
+(section Mended RTL). Both levels are laid out from it: the partition at
+3243b25, and the top's back end again from its clock trunk stage at
+e4fea64, with the balance aimed at the partitions' flops, the ECO's
+clock trim mended and the forwarded clock on the AXI registers' tree
+(section Mended RTL lists the runs):
 
-- eab_link gives SIGNOFF OPEN: 26 checks pass and sdc is open on one
-  item, which the sign-off command itself refuses (source latency on a
-  port); it is listed in `signoff/pending` with a 'tool:' reason, and the
-  partition's own flat timing stands in for it and passes.
-- eab_top gives SIGNOFF OPEN: 28 checks pass, slack among them (setup
-  +8.6 ps at SS, hold +8.3 ps at FF in shift), and levels is open only
-  because the partition's verdict is OPEN.
-- Two own targets are missed and listed in `signoff/pending`: the
-  block-wide clk_core skew in the flat timing of both netlists, 141.3 ps
-  at SS against 100 ps, and the top's utilization at the floorplan, 53.4%
-  against 52 +/- 1%, since the mended RTL adds about 2,500 cells inside
-  the locked outline. Flat setup and hold are met in both modes.
-- The hand-off views are written, and the check of the top's AXI Liberty
-  arcs against the routed top fails on two output holds, up to 18.8 ps
-  optimistic against 17.0 ps (section Hand-off views).
+- eab_link gives SIGNOFF PASS: 27 checks pass, and `--release` passes
+  too (28 checks). Its shift SDC now gives the scan_clk pin a clock of
+  its own, scan_clk_pin, with the top's lag as source latency, which the
+  sign-off command accepts.
+- eab_top gives SIGNOFF FAIL: 28 checks pass, slack among them (setup
+  +12.4 ps at SS, hold +9.8 ps at FF), and levels passes on the
+  partition's PASS. drc fails on two markers of one rule (M7.W.3, an M7
+  wire across the track direction whose width is an even multiple of the
+  minimum) at the two ends of a 0.58 um vertical M7 jog of net
+  `clk_free`, which carries the clock trunk's double-width rule and which
+  the ECO's route laid again after the clock trim moved a load onto it.
+  The net has a second such jog outside the windows that the deck
+  sampled. This is a listed miss of this layout.
+- The block-wide clk_core skew in the flat timing of both netlists is
+  90.0 ps at SS (limit 100 ps), where the layout at 3243b25 gave 141.3 ps.
+- The top's utilization at the floorplan is 53.4% against the plan's
+  52 +/- 1%, listed in `signoff/pending`: the mended RTL adds about 2,500
+  cells in the outline fixed at RTL freeze, which the specification fixes
+  at that point, not the figure after it, so the layout is not changed
+  for it.
+- The hand-off views are written, `make handoff-test` passes, and the
+  check of the top's AXI Liberty arcs against the routed top passes (up
+  to 14.9 ps optimistic on output hold at SS, limit 17.0 ps).
 
 At the top the testbench passes all twelve runs on the mended RTL, with
 line and branch coverage of 99.5% and 98.6% and 96.7% and 95.0% of the
@@ -52,8 +62,8 @@ mutants of its draw.
 
 ## Targets
 
-"This layout" figures are the mended RTL's, from the one `make signoff`
-run of section Mended RTL (layout commit 3243b25). Release 1.3 candidate
+"This layout" figures are the mended RTL's, from the runs of section
+Mended RTL (layout commit e4fea64). Release 1.3 candidate
 figures are the first candidate's, from its `make signoff` (section
 Release 1.3 candidate); the second candidate's main figures are in its
 own section. Release 1.2's are from its own `make signoff` (section
@@ -65,36 +75,36 @@ SPEF.
 |---|---|---|---|---|---|
 | eab_link setup, func, SS / FF | met | +34.0 / +294.1 ps | +34.9 / +291.9 ps | +69.9 / +290.6 ps | sign-off |
 | eab_link hold, func, SS / FF | met | +37.4 / +9.3 ps | +38.3 / +13.4 ps | +31.5 / +13.4 ps | sign-off |
-| eab_link setup / hold, shift, SS / FF | met | +5,089 / +5,336 ps, +37.4 / +9.1 ps | +5,018 / +5,373 ps, +38.3 / +13.4 ps | +5,063 / +5,397 ps, +25.5 / +11.2 ps | sign-off |
-| eab_top setup, func, SS / FF | met | +8.6 / +244.1 ps | +10.0 / +263.7 ps | +18.5 / +241.2 ps | sign-off |
-| eab_top hold, func, SS / FF | met | +15.6 / +10.0 ps | +22.3 / +10.0 ps | +15.3 / +10.1 ps | sign-off |
-| eab_top setup / hold, shift, SS / FF | met | +5,085 / +5,320 ps, +15.6 / +8.3 ps | +5,010 / +5,342 ps, +22.3 / +9.2 ps | +5,062 / +5,355 ps, +15.3 / +6.3 ps | sign-off |
-| whole block, flat, func: setup / hold at SS, hold at FF | met | +8.6 ps / +15.6 ps, +6.6 ps | -17.2 ps (missed) / +22.3 ps, +6.9 ps | +18.5 ps / +15.3 ps, +7.8 ps | own flat timing |
-| whole block, flat, shift hold, SS / FF | met | +13.1 / +0.6 ps | +22.3 / +4.5 ps | +15.3 / +7.8 ps | own flat timing |
-| clk_core insertion, partition flops included | 595 ps | 554.6 ps | 561.9 ps | 504.2 ps | own targets |
-| clk_core skew, block-wide, flat (CRPR), SS | 100 ps | 141.3 ps, missed, pending (105.6 ps late spread) | 145.8 ps, missed (105.9 ps late spread) | 87.4 ps (42.3 ps late spread) | own flat timing |
+| eab_link setup / hold, shift, SS / FF | met | +5,086 / +5,389 ps, +37.4 / +11.0 ps | +5,018 / +5,373 ps, +38.3 / +13.4 ps | +5,063 / +5,397 ps, +25.5 / +11.2 ps | sign-off |
+| eab_top setup, func, SS / FF | met | +12.4 / +232.2 ps | +10.0 / +263.7 ps | +18.5 / +241.2 ps | sign-off |
+| eab_top hold, func, SS / FF | met | +16.2 / +9.8 ps | +22.3 / +10.0 ps | +15.3 / +10.1 ps | sign-off |
+| eab_top setup / hold, shift, SS / FF | met | +4,972 / +5,309 ps, +19.3 / +9.8 ps | +5,010 / +5,342 ps, +22.3 / +9.2 ps | +5,062 / +5,355 ps, +15.3 / +6.3 ps | sign-off |
+| whole block, flat, func: setup / hold at SS, hold at FF | met | +12.4 ps / +16.2 ps, +6.7 ps | -17.2 ps (missed) / +22.3 ps, +6.9 ps | +18.5 ps / +15.3 ps, +7.8 ps | own flat timing |
+| whole block, flat, shift hold, SS / FF | met | +19.3 / +6.7 ps | +22.3 / +4.5 ps | +15.3 / +7.8 ps | own flat timing |
+| clk_core insertion, partition flops included | 595 ps | 559.1 ps | 561.9 ps | 504.2 ps | own targets |
+| clk_core skew, block-wide, flat (CRPR), SS | 100 ps | 90.0 ps (44.2 ps late spread) | 145.8 ps, missed (105.9 ps late spread) | 87.4 ps (42.3 ps late spread) | own flat timing |
 | clk_core skew in the partition | 80 ps | 35.1 ps (8.6 ps late spread) | 35.3 ps (8.7 ps late spread) | 40.3 ps (14.9 ps late spread) | own targets, eab_link |
-| clk_core spread over the four partition pins, SS / TT / FF | 25 ps | 17.9 / 15.3 / 14.5 ps | 10.6 / 9.8 / 9.6 ps | 17.9 / 12.7 / 9.9 ps | own targets |
+| clk_core spread over the four partition pins, SS / TT / FF | 25 ps | 13.6 / 9.9 / 7.5 ps | 10.6 / 9.8 / 9.6 ps | 17.9 / 12.7 / 9.9 ps | own targets |
 | rx_clk insertion from the top's port / in the partition | 350 ps | 225.4 / 222.8 ps | 227.8 / 225.2 ps | 228.9 / 226.1 ps | own targets |
 | rx_clk skew | 80 ps | 40.9 ps | 41.9 ps | 42.2 ps | own targets |
-| clk_cfg insertion | 714 ps | 535.2 ps | 516.3 ps | 509.6 ps | own targets |
+| clk_cfg insertion | 714 ps | 594.0 ps | 516.3 ps | 509.6 ps | own targets |
 | clk_core flops behind a regional gate | 85% | 86.4% (8,907 of 10,314, spare flops included) | 89.4% (8,906 of 9,960, spare flops included) | 89.6% (8,758 of 9,780) | own targets |
-| gate-enable setup slack, SS / TT / FF | 0 ps | 363.5 / 505.7 / 589.2 ps | 359.5 / 503.2 / 587.2 ps | 382.3 / 519.2 / 599.1 ps | own targets |
-| data slew, every corner and mode, eab_link / eab_top | 320 ps | 241 / 296 ps | 233 / 314 ps | 282 / 282 ps | sign-off |
-| clock-pin slew at TT, eab_link / eab_top | 60 ps | 16.4 / 45.8 ps | 16.3 / 89.0 (missed, pending) ps | 21.1 / 42.1 ps | sign-off |
-| SLVT share of the working cells, eab_link / block | 25% | 4.5% / 5.0% (top alone 5.7%) | 4.5% / 4.6% (top alone 4.7%) | 4.5% / 4.6% | own targets |
-| static IR drop, eab_link (VDD / VSS) | 0.5% | 0.26% / 0.24% | 0.26% / 0.24% | 0.21% / 0.22% | sign-off |
+| gate-enable setup slack, SS / TT / FF | 0 ps | 338.3 / 486.9 / 574.1 ps | 359.5 / 503.2 / 587.2 ps | 382.3 / 519.2 / 599.1 ps | own targets |
+| data slew, every corner and mode, eab_link / eab_top | 320 ps | 241 / 311 ps | 233 / 314 ps | 282 / 282 ps | sign-off |
+| clock-pin slew at TT, eab_link / eab_top | 60 ps | 16.4 / 46.4 ps | 16.3 / 89.0 (missed, pending) ps | 21.1 / 42.1 ps | sign-off |
+| SLVT share of the working cells, eab_link / block | 25% | 4.5% / 5.0% (top alone 5.6%) | 4.5% / 4.6% (top alone 4.7%) | 4.5% / 4.6% | own targets |
+| static IR drop, eab_link (VDD / VSS) | 0.5% | 0.26% / 0.24%, the partition's layout | 0.26% / 0.24% | 0.21% / 0.22% | sign-off |
 | static IR drop, eab_top (VDD / VSS) | 2.5% | 1.02% / 1.04% | 1.02% / 1.04% | 1.02% / 1.03% | sign-off |
 | egress throughput at full load | 424.0 Gb/s | 424.53 Gb/s | 424.53 Gb/s | 424.53 Gb/s | bench test=workload (top) |
 | cells, eab_link (planned 20,000) | estimate | 12,658 synthesized, 15,772 placed and routed (391 spare) | 12,658 synthesized, 15,564 routed and 391 spare | 12,658 synthesized, 15,520 routed | sign-off, own targets |
-| cells, eab_top's own (planned 17,000) | estimate | 38,316 synthesized, 48,623 placed and routed (1,156 spare) | 35,775 synthesized, 44,839 placed and routed and 1,156 spare | 35,775 synthesized, 44,328 placed and routed | sign-off, own targets |
+| cells, eab_top's own (planned 17,000) | estimate | 38,316 synthesized, 48,793 placed and routed (1,156 spare) | 35,775 synthesized, 44,839 placed and routed and 1,156 spare | 35,775 synthesized, 44,328 placed and routed | sign-off, own targets |
 | spare cells, eab_link / eab_top | about 2% of the cell area | 47.6 um2 / 140.8 um2, release 1.3's | 47.6 um2 (2.0%) / 140.8 um2 (2.0%) of release 1.2's | none | spare stage |
 | utilization at the floorplan, eab_link / eab_top | 58% / 52% | 58.0% / 53.4%, missed, pending | 58.0% / 52.0% | 58.0% / 52.0% | own targets |
-| placed utilization with / without spares, eab_link / eab_top | reported | 67.1 / 65.8%, 58.9 / 58.3% | 67.5 / 66.2%, 57.3 / 56.7% | 66.0%, 56.4% | own targets |
+| placed utilization with / without spares, eab_link / eab_top | reported | 67.1 / 65.8%, 59.0 / 58.4% | 67.5 / 66.2%, 57.3 / 56.7% | 66.0%, 56.4% | own targets |
 | outline, eab_link / eab_top | 3,784.8 / 38,577.0 um2 | the same | 89.856 x 42.12 / 173.394 x 222.48 um | the same | sign-off goals |
 | plain channels between partitions | 12 um | 11.8 um, no cell in them | 11.8 um, no cell in them | 11.8 um, no cell in them | own targets |
-| M7 left to the cross-port buses | one third | 75.2% of tracks free | 74.1% of tracks free, ten bands of 91 tracks | 75.2% of tracks free | own targets |
-| DRC / router markers, eab_top | 0 | 0 / 0 | 0 / 0 | 0 / 0 | sign-off |
+| M7 left to the cross-port buses | one third | 74.6% of tracks free | 74.1% of tracks free, ten bands of 91 tracks | 75.2% of tracks free | own targets |
+| DRC / router markers, eab_top | 0 | 2 (M7.W.3 on `clk_free`), missed / 0 | 0 / 0 | 0 / 0 | sign-off |
 | scan flush, every chain | passes | eab_link 2 chains (3,218 flops), eab_top 16 chains (22,471 flops), rx resets toggled | eab_link 2 chains (3,218 flops), eab_top 16 chains (22,117 flops, 320 of them spare), rx resets toggled | eab_link 2 chains, eab_top 16 chains (21,797 flops), rx resets toggled | own scan flush |
 | four-state reset, RTL and netlist | no unknown output | passes at both levels | passes at both levels | passes at both levels | own reset check |
 | mutants caught, overall / control, eab_top / eab_link | 85% / 70% | 96.7 / 95.0%, 100 / 100% (partition's own testbench) | 96.7 / 95.0%, 100 / 100% (partition's own testbench) | 96.7 / 95.0%, 93.3 / 90.0% | sign-off |
@@ -122,71 +132,61 @@ clk_core only at the four lock synchronizers, and the partition's shift
 SDC gives the scan_clk pin the 20 to 55 ps lag of the top's scan clock
 gate, with the shift outputs counted from the clock pins.
 
-The layout was built in a fresh clone with the locked limits beside it,
+The layout was built in fresh clones with the locked limits beside them,
 at the pinned thread counts:
 
 1. The partition's run to GDS started at 1756fbf with an empty `build/`,
    stopped in its shift hold stage on an error of the shift SDC, and was
-   taken up from that stage at f79dc19 and again at 279f0f7; its inputs
-   are the same at every later commit here.
-2. `make signoff` at 233b1a6 and again at 62cf72f built the top to its
-   global route, which stopped with congestion both times: the router
-   takes its clock nets from the timing graph, so every upper level of the
-   leaf trees went on M6 and M7.
-3. At 3243b25 the top's route stage opens without the SDC, keeps only the
-   trunk and the leaf-tree nets that span 40 um or more on M6 and M7, and
-   routes at the router's adjustment of 0.18 (run record Release, deskew
-   and schedule mends: the new layout). `make signoff` on that build
-   reran the partition's global route stage, whose script changed
-   without acting at the partition; it gave the same figures (setup +9.0
-   and +23.7 ps, hold +14.2 and +15.0 ps, before and after repair) in a
-   database that differed in 1,390 bytes, and the run took up the earlier
-   database so that the partition's later stages stood. It then built the
-   top's back end from its clock trunk stage to GDS and ran `signoff run
-   --record` on both levels. Its checks step was stopped by hand after
-   the partition's, and the own scripts at the top ran one by one on the
-   same build (`make checks-scan-top checks-reset-top
-   checks-reset-top-netlist checks-targets-top checks-flat`); the
-   partition's had run alone on it before.
-4. `signoff run signoff/eab_link.toml --release`, `make trunk-tables`,
-   `make handoff`, `make handoff-test` and `make handoff-lib-check` ran
-   on the same build (section Hand-off views).
+   taken up from that stage at f79dc19 and again at 279f0f7. At 4c36524
+   the shift SDC gives the scan_clk pin a clock of its own; the shift
+   hold stage ran again on it and wrote a database identical byte for
+   byte, so the later stages stood and only the final reports reran.
+2. `make signoff` at 233b1a6 and at 62cf72f stopped in the top's global
+   route; at 3243b25 it built the top's back end to GDS with the route
+   stage's present rules (run record Release, deskew and schedule mends:
+   the new layout). That layout missed the block-wide skew and the slow
+   view's check.
+3. On that build, whose placement stood, the top's back end ran again
+   from its clock trunk stage with the mends of 5ee83fe, 16c9716 and
+   0adf992, and its ECO passes again from the trim with e4fea64 (run
+   record Block-wide skew, the slow view and the partition's shift
+   clocks). The flow files of e4fea64 are those of this revision.
+4. On the same build: `signoff run --record` on both levels and `--release`
+   on the partition, the own scripts (`make checks`), `make handoff`,
+   `make handoff-test`, `make handoff-lib-check`, `make trunk-tables` and
+   `make top-final-image`.
 
 | Run | Verdict |
 |---|---|
-| `signoff run signoff/eab_link.toml --record` | SIGNOFF OPEN: 26 checks pass, sdc open (a 'tool:' row) |
-| `signoff run signoff/eab_link.toml --release` | SIGNOFF FAIL: 27 checks pass, sdc fails, since a release run takes no pending row |
-| `signoff run signoff/eab_top.toml --record` | SIGNOFF OPEN: 28 checks pass, levels open on the partition's OPEN verdict |
-| own scripts, eab_link | scan flush (2 chains, 3,218 flops), both reset checks, targets and flat timing (shift hold +9.1 ps at FF with the scan_clk lag, setup +34.0 ps) pass |
-| own scripts, eab_top | scan flush (16 chains, 22,471 flops) and both reset checks pass; flat timing meets setup and hold in both modes (shift hold +0.6 ps at FF) and misses the block-wide clk_core skew (141.3 ps at SS, limit 100 ps); targets miss the utilization at the floorplan (53.4%, limit 52 +/- 1%) and meet the rest |
+| `signoff run signoff/eab_link.toml --record` | SIGNOFF PASS: 27 checks pass |
+| `signoff run signoff/eab_link.toml --release` | SIGNOFF PASS: 28 checks pass |
+| `signoff run signoff/eab_top.toml --record` | SIGNOFF FAIL: 28 checks pass, drc fails (2 markers of M7.W.3 on `clk_free`) |
+| own scripts, eab_link | scan flush (2 chains, 3,218 flops), both reset checks, targets and flat timing (shift hold +11.0 ps at FF in sign-off, setup +34.0 ps) pass |
+| own scripts, eab_top | scan flush (16 chains, 22,471 flops) and both reset checks pass; flat timing meets setup and hold in both modes (hold +6.7 ps at FF) and the block-wide clk_core skew (90.0 ps at SS, limit 100 ps); targets miss the utilization at the floorplan (53.4%, limit 52 +/- 1%) and meet the rest |
+| `make handoff`, `make handoff-test`, `make handoff-lib-check` | 20 files; both hand-off checks pass (output hold up to 14.9 ps optimistic at SS, limit 17.0 ps) |
 
-| Figure | Mended RTL | Release 1.3 candidate 2 |
+| Figure | This layout | Layout at 3243b25 |
 |---|---|---|
-| eab_link setup, func, SS / TT / FF | +34.0 / +248.3 / +294.1 ps | +32.2 ps at SS |
-| eab_link hold, func, FF / shift, FF | +9.3 / +9.1 ps (shift with the scan_clk lag) | +8.6 ps / not timed with the lag |
-| eab_link power (its workload) | 9.778 mW | 9.771 mW |
-| eab_top setup, func, SS / TT / FF | +8.6 / +203.0 / +244.1 ps | -2.5 ps at SS (3 endpoints), pending |
-| eab_top hold, func, SS / FF / shift, FF | +15.6 / +10.0 / +8.3 ps | +1.8 ps (worst) |
-| eab_top power with four partitions, TT | 181.9 mW | 180.08 mW |
-| eab_top clock-pin slew at TT / IR drop | 45.8 ps / 1.04% | passes / 1.04% |
-| eab_top cells, synthesized (sign-off's count) | 38,316 | 35,775 |
-| eab_top global route, first pass / after repair | no overflow after 16 iterations; setup +7.1 / +23.8 ps, hold -3.3 / +16.6 ps at SS | no overflow at 22% adjustment |
-| whole block, flat: setup at SS, hold at FF (func / shift) | +8.6 ps, +6.6 / +0.6 ps | -2.5 ps, 0.0 ps (shift) |
-| clk_core skew, block-wide, flat (CRPR), SS | 141.3 ps, missed (105.6 ps late spread) | 99.8 ps (58.7 ps late spread) |
+| eab_link hold, shift, FF (with the scan_clk lag) | +11.0 ps | +9.1 ps (flat timing only) |
+| eab_top setup, func, SS / TT / FF | +12.4 / +161.6 / +232.2 ps | +8.6 / +203.0 / +244.1 ps |
+| eab_top hold, func, SS / FF / shift, FF | +16.2 / +9.8 / +9.8 ps | +15.6 / +10.0 / +8.3 ps |
+| eab_top power with four partitions, TT | 181.6 mW | 181.9 mW |
+| eab_top clock-pin slew at TT / IR drop | 46.4 ps / 1.04% | 45.8 ps / 1.04% |
+| eab_top placed cells | 48,793 | 48,623 |
+| whole block, flat: setup at SS, hold at FF (func / shift) | +12.4 ps, +6.7 / +6.7 ps | +8.6 ps, +6.6 / +0.6 ps |
+| clk_core skew, block-wide, flat (CRPR), SS | 100 ps | 90.0 ps (44.2 ps late spread) |
+| clk_core insertion, partition flops included, SS | 559.1 ps | 554.6 ps |
+| clk_cfg insertion, SS | 594.0 ps | 535.2 ps |
+| top AXI view, output hold, SS / FF | up to 14.9 / 6.9 ps optimistic | up to 18.8 / 8.7 ps |
 
-Two own targets are missed, each listed in `signoff/pending`. The
-block-wide skew pairs a late ungated register of the north tap in the
-north strip, behind two of the ECO's trim buffers
-(`u_regs.counters[1].u_counter.count[9]`), with an early one of the south
-tap in the south strip at x = 18.5 um (`u_planes.u_plane3.idle_cycles[4]`),
-whose leaf tree's root crosses 130 um of the die; flat setup and hold are
-met on every path in both modes. The top's
-utilization at the floorplan counts the synthesized cells of the mended
-RTL against the locked outline: 53.4%, over the 52 +/- 1% of the plan.
+The top's utilization at the floorplan counts the synthesized cells of the
+mended RTL against the locked outline: 53.4%, over the 52 +/- 1% of the
+plan, listed in `signoff/pending`. The outline was fixed at RTL freeze, so
+the layout keeps it.
 
-The timing ECO and slew ECO stages of the earlier layouts are stages of
-the flow and ran in this build. The metal-only change files of the ECO
-trial (`tests/cases/metal_eco_trial.tcl`, `metal_eco_moved.tcl` and
+The timing ECO, slew ECO and clock trim are stages of the flow and ran in
+this build. The metal-only change files of the ECO trial
+(`tests/cases/metal_eco_trial.tcl`, `metal_eco_moved.tcl` and
 `metal_eco_shift_cell.tcl`, run record Metal-only ECO trial on eab_link)
 are not part of this layout, nor of the build or CI; they run with `make
 metal-eco LEVEL=eab_link ECO_CHANGE=...` on the partition's final
@@ -194,7 +194,7 @@ database of commit 0c196ae.
 
 The integration notes keep the measured figures of release 1.2, the last
 release signed off at both levels; this layout's are in the tables above
-and in the run record.
+and in the run records.
 
 ## Release 1.3 candidate 2
 
@@ -259,7 +259,7 @@ candidate's three misses):
 | eab_top setup, func, SS | -2.5 ps (3 endpoints), pending | +10.0 ps |
 | eab_top clock-pin slew at TT | passes (clocks) | 89.0 ps, pending |
 | whole block, flat: setup at SS, shift hold at FF | -2.5 ps, 0.0 ps | -17.2 ps, +4.5 ps |
-| clk_core skew, block-wide, flat (CRPR), SS | 99.8 ps (58.7 ps late spread) | 145.8 ps (105.9 ps) |
+| clk_core skew, block-wide, flat (CRPR), SS | 100 ps | 90.0 ps (44.2 ps late spread) |
 
 
 ## Release 1.3 candidate
@@ -396,15 +396,14 @@ the database that made it: GDS, LEF (the top's opens the ten reserved M7
 bands and leaves every signal pin clear of obstructions), Liberty for SS,
 TT and FF (the top's with arcs for the AXI ports against clk_cfg_out),
 the routed netlist with and without supply pins, SPEF and the SDC of each
-mode. On the mended RTL's build (layout commit 3243b25) it wrote all 20
+mode. On the mended RTL's build (layout commit e4fea64) it wrote all 20
 files, as it had on release 1.2's, and `make handoff-test` passed.
 `make handoff-lib-check` times the top's AXI arcs in a parent against the
-routed top; on this build it fails, a listed miss: the slow view is 18.0
-to 18.8 ps optimistic on the output hold of s_axi_bresp[1] and
-s_axi_rresp[1], against its limit of 17.0 ps (release 1.2's views: up to
-14.6 ps), where the routed top has 160 ps or more of output hold slack.
-Every other AXI figure is within 0.5 ps at SS and FF, output hold apart
-(up to 15.9 ps at SS and 8.7 ps at FF). The Kalamazoo-EAB flow
+routed top, and it passes: the slow view is up to 14.9 ps optimistic on
+output hold (s_axi_bresp[1] and s_axi_rresp[1]), against its limit of
+17.0 ps, where the layout at 3243b25 read 18.8 ps. Every other output
+hold is 9.6 to 12.4 ps optimistic at SS and up to 6.9 ps at FF, and the
+other AXI figures are within -0.4 to +0.7 ps. The Kalamazoo-EAB flow
 document, section Hand-off, says what each is for, and the integration
 notes say how to use them.
 
