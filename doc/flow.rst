@@ -127,8 +127,34 @@ Database               Script                               Work
                                                             the nearest leaf of their tap
 5_7_eco_setup          ``flow/common/eco.tcl``              func, slow corner, setup and hold once more on
                                                             the slew ECO's routes, routing what it changes
-6_final                ``flow/common/final.tcl``            DEF, netlist and SPEF of the ECO's database
+5_8_trunk_width        ``trunk_width.tcl``                  each width of the trunk rule that its layer's
+                                                            width table lacks set to the table's next width
+                                                            below; the rule's nets with wires on that layer
+                                                            routed again in detail
+6_final                ``flow/common/final.tcl``            DEF, netlist and SPEF of the trunk width stage's
+                                                            database
+6_final.gds            ``flow/eab_top/backend.mk``          KLayout stream, kept only if the width table
+                                                            check passes
 =====================  ===================================  =============================================
+
+The technology LEF gives M2 to M7 a width table (LEF58_WIDTHTABLE) for
+wires in the layer's preferred direction: vertical on M3, M5 and M7,
+horizontal on M2, M4 and M6. M6 and M7 allow 0.032, 0.16, 0.288, 0.416
+and 0.544 um, so a vertical M7 wire 0.064 um wide breaks M7.W.3, and the
+router does not see that. The trunk rule is created in 4_1_clock_trunk
+with the widths of ``trunk_rule`` (0.064 um on M7), and 5_8_trunk_width
+sets M7 to 0.032 um, keeps the spacing at 0.064 um, and routes again the
+rule's nets that had M7 wires, on their global routes. The stream of the
+final database becomes ``6_final.gds`` only if
+``flow/common/check_width_table.py`` passes on it: the check reads every
+drawn shape of M2 to M7 through every cell, the partitions' included, and
+fails on a piece in the layer's preferred direction whose width is not in
+the table and on a shape that is not a rectangle. It reads shapes one by
+one, without merging those that abut, and reads the drawing datatype
+only, as the kit's deck does. Its report is
+``build/eab_top_be/reports/width_table.txt``, and ``make width-table-test``
+(part of ``make ci``) runs it on a layout with six faults, which must
+fail, and on a clean one, which must pass.
 
 Each repair and ECO pass runs in a session with one corner loaded, because
 with both corners loaded clk_cfg and clk_cfg_out take latency from both.

@@ -73,8 +73,10 @@ top-be-start:
 	cp $(TOP)/3_4_detail_place.odb $(TOP_BE)/3_4_detail_place.odb
 
 # Clock trunk and trees
-$(TOP_BE)/4_1_clock_trunk.odb: $(TOP_BE_WORK)/flow/eab_top/settings.tcl \
-    $(call hashes,eab_top_be,$(TOP_BE)/3_4_detail_place.odb flow/eab_top/clock_trunk.tcl $(TOP_BE_SETTINGS))
+# The work folder's settings only name the settings files, whose content
+# the stamps follow, so a new checkout makes it again without a rerun.
+$(TOP_BE)/4_1_clock_trunk.odb: $(call hashes,eab_top_be,$(TOP_BE)/3_4_detail_place.odb flow/eab_top/clock_trunk.tcl $(TOP_BE_SETTINGS)) \
+    | $(TOP_BE_WORK)/flow/eab_top/settings.tcl
 	$(call run_backend,4_1_clock_trunk,flow/eab_top/clock_trunk.tcl,$(TOP_BE)/3_4_detail_place.odb)
 	@grep "^clock_trunk: branch" $(TOP_BE)/logs/4_1_clock_trunk.log
 
@@ -171,28 +173,44 @@ $(TOP_BE)/5_6_slew_eco.odb: $(call hashes,eab_top_be,$(TOP_BE)/5_5_eco.odb flow/
 	$(call run_backend,5_6_slew_eco,flow/eab_top/slew_eco.tcl,$(TOP_BE)/5_5_eco.odb)
 	@grep "^slew_eco:" $(TOP_BE)/logs/5_6_slew_eco.log
 
+# Trunk rule widths
+# A width of the trunk rule that the layer's width table lacks goes to the
+# table's next width below, and the rule's nets with wires on that layer
+# are routed again in detail (M7 from 0.064 to 0.032 um).
+$(TOP_BE)/5_8_trunk_width.odb: export TECH_LEF := $(TECH_LEF)
+$(TOP_BE)/5_8_trunk_width.odb: $(call hashes,eab_top_be,$(TOP_BE)/5_7_eco_setup.odb flow/eab_top/trunk_width.tcl $(TOP_BE_SETTINGS))
+	$(call run_backend,5_8_trunk_width,flow/eab_top/trunk_width.tcl,$(TOP_BE)/5_7_eco_setup.odb)
+	@grep "^trunk_width:" $(TOP_BE)/logs/5_8_trunk_width.log
+
 # Final database, parasitics and GDS
-$(TOP_BE)/6_final.odb: $(call hashes,eab_top_be,$(TOP_BE)/5_7_eco_setup.odb flow/common/final.tcl $(TOP_BE_SETTINGS))
-	$(call run_backend,6_final,flow/common/final.tcl,$(TOP_BE)/5_7_eco_setup.odb)
+$(TOP_BE)/6_final.odb: $(call hashes,eab_top_be,$(TOP_BE)/5_8_trunk_width.odb flow/common/final.tcl $(TOP_BE_SETTINGS))
+	$(call run_backend,6_final,flow/common/final.tcl,$(TOP_BE)/5_8_trunk_width.odb)
 
 $(TOP_BE)/6_final.def $(TOP_BE)/6_final.spef: $(TOP_BE)/6_final.odb
 
 # GDS
 # The kit's cells and the routed partition are merged by name. The SRAMs
 # have no layout in the kit and stay as their LEF outlines, which the
-# stream allows as empty cells.
+# stream allows as empty cells. The stream becomes 6_final.gds only once
+# every shape of a layer with a width table, the partitions' included,
+# passes the width table check (flow/common/check_width_table.py).
 TOP_BE_GDS_LEFS := $(TECH_LEF) $(CELL_LEFS) $(PLATFORM_DIR)/lef/fakeram7_128x64.lef \
     $(PLATFORM_DIR)/lef/fakeram7_256x32.lef $(CURDIR)/build/eab_link/views/eab_link.lef
 
-$(TOP_BE)/6_final.gds: $(call hashes,eab_top_be,$(TOP_BE)/6_final.def build/eab_link/6_final.gds)
+$(TOP_BE)/6_final.gds: $(call hashes,eab_top_be,$(TOP_BE)/6_final.def build/eab_link/6_final.gds flow/common/check_width_table.py)
 	@echo "[eab_top_be] gds: $@"
 	@$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/KLayout/asap7.lyt \
 	    --output $(TOP_BE)/klayout.lyt --lef-files $(TOP_BE_GDS_LEFS) --reference-dir $(TOP_BE)
 	@GDS_ALLOW_EMPTY="fakeram7_.*" klayout -zz -rd design_name=eab_top -rd in_def=$(TOP_BE)/6_final.def \
 	    -rd in_files="$(CELL_GDS) $(CURDIR)/build/eab_link/6_final.gds" -rd seal_file="" \
-	    -rd out_file=$@ -rd tech_file=$(TOP_BE)/klayout.lyt -rd layer_map="" \
+	    -rd out_file=$(TOP_BE)/6_final_unchecked.gds -rd tech_file=$(TOP_BE)/klayout.lyt -rd layer_map="" \
 	    -r $(FLOW_HOME)/util/def2stream.py > $(TOP_BE)/logs/gds.log 2>&1 || { tail -30 $(TOP_BE)/logs/gds.log; exit 1; }
 	@grep "ERROR\|WARN\|All LEF cells\|No orphan" $(TOP_BE)/logs/gds.log
+	@$(PYTHON_EXE) flow/common/check_width_table.py --gds $(TOP_BE)/6_final_unchecked.gds --tech-lef $(TECH_LEF) \
+	    --lyt $(PLATFORM_DIR)/KLayout/asap7.lyt --out $(TOP_BE)/reports/width_table.txt > /dev/null \
+	    || { tail -20 $(TOP_BE)/reports/width_table.txt; exit 1; }
+	@grep "^width_table: M7\|PASS" $(TOP_BE)/reports/width_table.txt
+	@mv $(TOP_BE)/6_final_unchecked.gds $@
 
 # Clock figures
 # Pin arrivals, insertion, skew and gate-enable slack at each corner, read
