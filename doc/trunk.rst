@@ -35,13 +35,27 @@ second in the gap between the plane 0 and plane 1 blocks, and the third at
 the cluster. From the first buffer the trunk runs down the middle of the
 shared channels at x = 123.576 um, which lies between the reserved M7
 bands at 117.808 and 129.392 um. The trunk nets and the partition branches
-carry the non-default rule ``clock_trunk``, twice the width and spacing of
-M6 and M7 (0.064 um each). In global routing only the nets with that rule
-and the leaf trees' nets whose pins span 40 um or more are clock nets,
-routed on M6 and M7 (``min_clock_layer``, ``trunk_ndr_name`` and
-``clock_layer_span`` in ``flow/eab_top/backend_settings.tcl``), so the
-vertical trunk can take only M7, while the rest of the leaf trees route
-as signals without the tree builder's own rule.
+carry the non-default rule ``clock_trunk``: on M6 and M7 the minimum width,
+0.032 um, at twice the minimum spacing, 0.064 um. Vertical is M7's
+preferred (track) direction and horizontal is M6's, and the width tables
+of both allow no width between 0.032 and 0.16 um in that direction, so a
+double-width wire breaks M6.W.3 or M7.W.3. The trunk stage creates the
+rule from ``trunk_rule`` with M7 at 0.064 um, and the back end's trunk
+width stage sets M7 to 0.032 um on the routed database and routes again
+the rule's nets that had M7 wires (Physical design flow, Stages). In
+global routing only the nets with that rule and the leaf trees' nets
+whose pins span 40 um or more are clock nets, routed on M6 and M7
+(``min_clock_layer``, ``trunk_ndr_name`` and ``clock_layer_span`` in
+``flow/eab_top/backend_settings.tcl``), while the rest of the leaf trees
+route as signals without the tree builder's own rule. The detailed route
+does not keep every trunk net on those layers: in the final database the
+lower trunk, ``clk_cluster_net5494`` from ``clk_trunk_middle`` to
+``clk_cluster``, runs 55 um on M3 along x = 123.6 um, as it has since the
+first detailed route (``5_3_detail_route``), and the upper trunk,
+``clk_trunk_middle_net5495`` from ``clk_trunk_root``, comes down on M7 at
+x = 102.7 to 103.1 um and 91.2 um (56 um of M7, 24 um of M6) before it
+turns east to ``clk_trunk_middle``. The trunk tables give the delays of
+the routed trunk.
 
 ===========================  ===================  ============  =====================================
 Cell                         Master               x, y (um)     Drives

@@ -198,8 +198,9 @@ The two markers are the ends of one vertical M7 segment of ``clk_free``
 net, which has the trunk's non-default rule (0.064 um on M7, twice the
 minimum). The trim removed the head of the channel's delay chain, whose
 input was ``clk_free``, so the net's pins changed and the ECO's route laid
-it again, this time with two jogs across M7's track direction: the
-flagged one and a second at x = 123.984 um (y = 105.552 to 106.896 um),
+it again, this time with two vertical jogs, in M7's track direction, at
+the rule's 0.064 um, a width that M7's width table lacks: the flagged one
+and a second at x = 123.984 um (y = 105.552 to 106.896 um),
 which lies outside the 83 of 414 windows that the deck ran on and so has
 no marker. The layout at 3243b25 had no vertical M7 segment on that net.
 The flow's router reported 0 violations; the rule is one of the deck's.
@@ -236,7 +237,8 @@ partition sdc                               open ('tool:')      passes
 What is open
 ------------
 
-* The top's drc check fails on the two M7.W.3 markers of ``clk_free``.
+* The top's drc check fails on the two M7.W.3 markers of ``clk_free``
+  (taken up in the run record Trunk rule widths and the width table check).
 * The top's utilization at the floorplan, 53.4% against 52 +/- 1%,
   follows from the mended RTL's cells in the outline fixed at RTL freeze
   and stays listed.

@@ -18,11 +18,11 @@ eab_top,core_area_um2,38435.1
 eab_top,die_area_um2,38576.7
 eab_top,excepted_endpoints,24
 eab_top,exceptions,17
-eab_top,hold_slack_ns,0.009787
+eab_top,hold_slack_ns,0.009796
 eab_top,max_delays_ns,3.8714
 eab_top,period_ns,0.8889
 eab_top,power_mw,181.603
 eab_top,setup_slack_ns,0.012439
 eab_top,synth_cells,38316
 eab_top,timed_endpoints,42740
-eab_top,wire_length_um,457019
+eab_top,wire_length_um,457017
