@@ -82,3 +82,4 @@ eab_top,global_route,top_mends_3243b25,3243b25,23.8,,,,16.6,0,,,,
 eab_top,final,top_mends_3243b25,3243b25,8.6,0.0,,,8.3,0,7598.6,48623,75.6,0
 eab_top,global_route,top_mends_e4fea64,5ee83fe,-18.4,,,,19.4,0,,,,
 eab_top,final,top_mends_e4fea64,e4fea64,12.4,0.0,,,9.8,0,7605.1,48793,75.6,2
+eab_top,final,top_trunk_width_08769f1,08769f1,12.4,0.0,,,9.8,0,7605.1,48793,75.6,0

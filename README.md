@@ -25,24 +25,27 @@ schedule, each with a testbench case that fails on the RTL before it
 (section Mended RTL). Both levels are laid out from it: the partition at
 3243b25, and the top's back end again from its clock trunk stage at
 e4fea64, with the balance aimed at the partitions' flops, the ECO's
-clock trim mended and the forwarded clock on the AXI registers' tree
-(section Mended RTL lists the runs):
+clock trim mended and the forwarded clock on the AXI registers' tree,
+and with the trunk width stage of 08769f1 on its routed database
+(section Mended RTL lists the runs). Both levels give SIGNOFF PASS:
 
 - eab_link gives SIGNOFF PASS: 27 checks pass, and `--release` passes
-  too (28 checks). Its shift SDC now gives the scan_clk pin a clock of
-  its own, scan_clk_pin, with the top's lag as source latency, which the
+  too (28 checks). Its shift SDC gives the scan_clk pin a clock of its
+  own, scan_clk_pin, with the top's lag as source latency, which the
   sign-off command accepts.
-- eab_top gives SIGNOFF FAIL: 28 checks pass, slack among them (setup
-  +12.4 ps at SS, hold +9.8 ps at FF), and levels passes on the
-  partition's PASS. drc fails on two markers of one rule (M7.W.3, an M7
-  wire across the track direction whose width is an even multiple of the
-  minimum) at the two ends of a 0.58 um vertical M7 jog of net
-  `clk_free`, which carries the clock trunk's double-width rule and which
-  the ECO's route laid again after the clock trim moved a load onto it.
-  The net has a second such jog outside the windows that the deck
-  sampled. This is a listed miss of this layout.
+- eab_top gives SIGNOFF PASS: 29 checks pass, drc among them, with setup
+  +12.4 ps at SS and hold +9.8 ps at FF, and levels passes on the
+  partition's PASS. The clock trunk's rule now keeps M7, like M6, at the
+  minimum width of 0.032 um with double spacing: vertical is M7's track
+  direction, and M7's width table has no 0.064 um. The width table check
+  of the top's GDS reads every drawn shape of M2 to M7 and passes; on
+  the layout at e4fea64 it found seven vertical M7 pieces 0.064 um wide,
+  two on `clk_free`, of which the deck marked the shorter, and five on the upper
+  trunk, which the deck, sampling windows and marking only pieces
+  shorter than 641 nm, could not see.
 - The block-wide clk_core skew in the flat timing of both netlists is
-  90.0 ps at SS (limit 100 ps), where the layout at 3243b25 gave 141.3 ps.
+  89.9 ps at SS (limit 100 ps; 44.2 ps of late spread), where the layout
+  at 3243b25 gave 141.3 ps (105.6 ps of late spread).
 - The top's utilization at the floorplan is 53.4% against the plan's
   52 +/- 1%, listed in `signoff/pending`: the mended RTL adds about 2,500
   cells in the outline fixed at RTL freeze, which the specification fixes
@@ -63,7 +66,7 @@ mutants of its draw.
 ## Targets
 
 "This layout" figures are the mended RTL's, from the runs of section
-Mended RTL (layout commit e4fea64). Release 1.3 candidate
+Mended RTL (layout commit 08769f1). Release 1.3 candidate
 figures are the first candidate's, from its `make signoff` (section
 Release 1.3 candidate); the second candidate's main figures are in its
 own section. Release 1.2's are from its own `make signoff` (section
@@ -76,18 +79,18 @@ SPEF.
 | eab_link setup, func, SS / FF | met | +34.0 / +294.1 ps | +34.9 / +291.9 ps | +69.9 / +290.6 ps | sign-off |
 | eab_link hold, func, SS / FF | met | +37.4 / +9.3 ps | +38.3 / +13.4 ps | +31.5 / +13.4 ps | sign-off |
 | eab_link setup / hold, shift, SS / FF | met | +5,086 / +5,389 ps, +37.4 / +11.0 ps | +5,018 / +5,373 ps, +38.3 / +13.4 ps | +5,063 / +5,397 ps, +25.5 / +11.2 ps | sign-off |
-| eab_top setup, func, SS / FF | met | +12.4 / +232.2 ps | +10.0 / +263.7 ps | +18.5 / +241.2 ps | sign-off |
-| eab_top hold, func, SS / FF | met | +16.2 / +9.8 ps | +22.3 / +10.0 ps | +15.3 / +10.1 ps | sign-off |
-| eab_top setup / hold, shift, SS / FF | met | +4,972 / +5,309 ps, +19.3 / +9.8 ps | +5,010 / +5,342 ps, +22.3 / +9.2 ps | +5,062 / +5,355 ps, +15.3 / +6.3 ps | sign-off |
-| whole block, flat, func: setup / hold at SS, hold at FF | met | +12.4 ps / +16.2 ps, +6.7 ps | -17.2 ps (missed) / +22.3 ps, +6.9 ps | +18.5 ps / +15.3 ps, +7.8 ps | own flat timing |
-| whole block, flat, shift hold, SS / FF | met | +19.3 / +6.7 ps | +22.3 / +4.5 ps | +15.3 / +7.8 ps | own flat timing |
-| clk_core insertion, partition flops included | 595 ps | 559.1 ps | 561.9 ps | 504.2 ps | own targets |
-| clk_core skew, block-wide, flat (CRPR), SS | 100 ps | 90.0 ps (44.2 ps late spread) | 145.8 ps, missed (105.9 ps late spread) | 87.4 ps (42.3 ps late spread) | own flat timing |
+| eab_top setup, func, SS / FF | met | +12.4 / +232.6 ps | +10.0 / +263.7 ps | +18.5 / +241.2 ps | sign-off |
+| eab_top hold, func, SS / FF | met | +16.4 / +9.8 ps | +22.3 / +10.0 ps | +15.3 / +10.1 ps | sign-off |
+| eab_top setup / hold, shift, SS / FF | met | +4,972 / +5,309 ps, +19.0 / +9.8 ps | +5,010 / +5,342 ps, +22.3 / +9.2 ps | +5,062 / +5,355 ps, +15.3 / +6.3 ps | sign-off |
+| whole block, flat, func: setup / hold at SS, hold at FF | met | +12.4 ps / +16.4 ps, +6.7 ps | -17.2 ps (missed) / +22.3 ps, +6.9 ps | +18.5 ps / +15.3 ps, +7.8 ps | own flat timing |
+| whole block, flat, shift hold, SS / FF | met | +19.0 / +6.7 ps | +22.3 / +4.5 ps | +15.3 / +7.8 ps | own flat timing |
+| clk_core insertion, partition flops included | 595 ps | 558.1 ps | 561.9 ps | 504.2 ps | own targets |
+| clk_core skew, block-wide, flat (CRPR), SS | 100 ps | 89.9 ps (44.2 ps late spread) | 145.8 ps, missed (105.9 ps late spread) | 87.4 ps (42.3 ps late spread) | own flat timing |
 | clk_core skew in the partition | 80 ps | 35.1 ps (8.6 ps late spread) | 35.3 ps (8.7 ps late spread) | 40.3 ps (14.9 ps late spread) | own targets, eab_link |
 | clk_core spread over the four partition pins, SS / TT / FF | 25 ps | 13.6 / 9.9 / 7.5 ps | 10.6 / 9.8 / 9.6 ps | 17.9 / 12.7 / 9.9 ps | own targets |
 | rx_clk insertion from the top's port / in the partition | 350 ps | 225.4 / 222.8 ps | 227.8 / 225.2 ps | 228.9 / 226.1 ps | own targets |
 | rx_clk skew | 80 ps | 40.9 ps | 41.9 ps | 42.2 ps | own targets |
-| clk_cfg insertion | 714 ps | 594.0 ps | 516.3 ps | 509.6 ps | own targets |
+| clk_cfg insertion | 714 ps | 593.1 ps | 516.3 ps | 509.6 ps | own targets |
 | clk_core flops behind a regional gate | 85% | 86.4% (8,907 of 10,314, spare flops included) | 89.4% (8,906 of 9,960, spare flops included) | 89.6% (8,758 of 9,780) | own targets |
 | gate-enable setup slack, SS / TT / FF | 0 ps | 338.3 / 486.9 / 574.1 ps | 359.5 / 503.2 / 587.2 ps | 382.3 / 519.2 / 599.1 ps | own targets |
 | data slew, every corner and mode, eab_link / eab_top | 320 ps | 241 / 311 ps | 233 / 314 ps | 282 / 282 ps | sign-off |
@@ -104,7 +107,7 @@ SPEF.
 | outline, eab_link / eab_top | 3,784.8 / 38,577.0 um2 | the same | 89.856 x 42.12 / 173.394 x 222.48 um | the same | sign-off goals |
 | plain channels between partitions | 12 um | 11.8 um, no cell in them | 11.8 um, no cell in them | 11.8 um, no cell in them | own targets |
 | M7 left to the cross-port buses | one third | 74.6% of tracks free | 74.1% of tracks free, ten bands of 91 tracks | 75.2% of tracks free | own targets |
-| DRC / router markers, eab_top | 0 | 2 (M7.W.3 on `clk_free`), missed / 0 | 0 / 0 | 0 / 0 | sign-off |
+| DRC / router markers, eab_top | 0 | 0 (drc passes, and the width table check finds no piece outside the table) / 0 | 0 / 0 | 0 / 0 | sign-off |
 | scan flush, every chain | passes | eab_link 2 chains (3,218 flops), eab_top 16 chains (22,471 flops), rx resets toggled | eab_link 2 chains (3,218 flops), eab_top 16 chains (22,117 flops, 320 of them spare), rx resets toggled | eab_link 2 chains, eab_top 16 chains (21,797 flops), rx resets toggled | own scan flush |
 | four-state reset, RTL and netlist | no unknown output | passes at both levels | passes at both levels | passes at both levels | own reset check |
 | mutants caught, overall / control, eab_top / eab_link | 85% / 70% | 96.7 / 95.0%, 100 / 100% (partition's own testbench) | 96.7 / 95.0%, 100 / 100% (partition's own testbench) | 96.7 / 95.0%, 93.3 / 90.0% | sign-off |
@@ -150,33 +153,39 @@ at the pinned thread counts:
    from its clock trunk stage with the mends of 5ee83fe, 16c9716 and
    0adf992, and its ECO passes again from the trim with e4fea64 (run
    record Block-wide skew, the slow view and the partition's shift
-   clocks). The flow files of e4fea64 are those of this revision.
-4. On the same build: `signoff run --record` on both levels and `--release`
-   on the partition, the own scripts (`make checks`), `make handoff`,
-   `make handoff-test`, `make handoff-lib-check`, `make trunk-tables` and
-   `make top-final-image`.
+   clocks). Its top failed drc on two markers of M7.W.3.
+4. On the same build, at 08769f1, the trunk width stage ran on the routed
+   database of 5_7_eco_setup and the final database and GDS were written
+   again (run record Trunk rule widths and the width table check). The
+   flow files of 08769f1 are those of this revision.
+5. On the same build: `signoff run --record` on both levels and
+   `--release` on the partition (the partition's database is the one
+   signed off at e4fea64), the own scripts (`make checks`), `make
+   handoff`, `make handoff-test`, `make handoff-lib-check`, `make
+   trunk-tables` and `make top-final-image`.
 
 | Run | Verdict |
 |---|---|
 | `signoff run signoff/eab_link.toml --record` | SIGNOFF PASS: 27 checks pass |
 | `signoff run signoff/eab_link.toml --release` | SIGNOFF PASS: 28 checks pass |
-| `signoff run signoff/eab_top.toml --record` | SIGNOFF FAIL: 28 checks pass, drc fails (2 markers of M7.W.3 on `clk_free`) |
+| `signoff run signoff/eab_top.toml --record` | SIGNOFF PASS: 29 checks pass |
+| width table check of the top's GDS (`make top-final`) | passes: no piece of M2 to M7 outside its layer's width table (7 on the layout at e4fea64) |
 | own scripts, eab_link | scan flush (2 chains, 3,218 flops), both reset checks, targets and flat timing (shift hold +11.0 ps at FF in sign-off, setup +34.0 ps) pass |
-| own scripts, eab_top | scan flush (16 chains, 22,471 flops) and both reset checks pass; flat timing meets setup and hold in both modes (hold +6.7 ps at FF) and the block-wide clk_core skew (90.0 ps at SS, limit 100 ps); targets miss the utilization at the floorplan (53.4%, limit 52 +/- 1%) and meet the rest |
+| own scripts, eab_top | scan flush (16 chains, 22,471 flops) and both reset checks pass; flat timing meets setup and hold in both modes (hold +6.7 ps at FF) and the block-wide clk_core skew (89.9 ps at SS, limit 100 ps); targets miss the utilization at the floorplan (53.4%, limit 52 +/- 1%) and meet the rest |
 | `make handoff`, `make handoff-test`, `make handoff-lib-check` | 20 files; both hand-off checks pass (output hold up to 14.9 ps optimistic at SS, limit 17.0 ps) |
 
 | Figure | This layout | Layout at 3243b25 |
 |---|---|---|
 | eab_link hold, shift, FF (with the scan_clk lag) | +11.0 ps | +9.1 ps (flat timing only) |
-| eab_top setup, func, SS / TT / FF | +12.4 / +161.6 / +232.2 ps | +8.6 / +203.0 / +244.1 ps |
-| eab_top hold, func, SS / FF / shift, FF | +16.2 / +9.8 / +9.8 ps | +15.6 / +10.0 / +8.3 ps |
+| eab_top setup, func, SS / TT / FF | +12.4 / +161.6 / +232.6 ps | +8.6 / +203.0 / +244.1 ps |
+| eab_top hold, func, SS / FF / shift, FF | +16.4 / +9.8 / +9.8 ps | +15.6 / +10.0 / +8.3 ps |
 | eab_top power with four partitions, TT | 181.6 mW | 181.9 mW |
 | eab_top clock-pin slew at TT / IR drop | 46.4 ps / 1.04% | 45.8 ps / 1.04% |
 | eab_top placed cells | 48,793 | 48,623 |
 | whole block, flat: setup at SS, hold at FF (func / shift) | +12.4 ps, +6.7 / +6.7 ps | +8.6 ps, +6.6 / +0.6 ps |
-| clk_core skew, block-wide, flat (CRPR), SS | 100 ps | 90.0 ps (44.2 ps late spread) |
-| clk_core insertion, partition flops included, SS | 559.1 ps | 554.6 ps |
-| clk_cfg insertion, SS | 594.0 ps | 535.2 ps |
+| clk_core skew, block-wide, flat (CRPR), SS | 89.9 ps (44.2 ps late spread) | 141.3 ps (105.6 ps late spread) |
+| clk_core insertion, partition flops included, SS | 558.1 ps | 554.6 ps |
+| clk_cfg insertion, SS | 593.1 ps | 535.2 ps |
 | top AXI view, output hold, SS / FF | up to 14.9 / 6.9 ps optimistic | up to 18.8 / 8.7 ps |
 
 The top's utilization at the floorplan counts the synthesized cells of the
@@ -259,7 +268,7 @@ candidate's three misses):
 | eab_top setup, func, SS | -2.5 ps (3 endpoints), pending | +10.0 ps |
 | eab_top clock-pin slew at TT | passes (clocks) | 89.0 ps, pending |
 | whole block, flat: setup at SS, shift hold at FF | -2.5 ps, 0.0 ps | -17.2 ps, +4.5 ps |
-| clk_core skew, block-wide, flat (CRPR), SS | 100 ps | 90.0 ps (44.2 ps late spread) |
+| clk_core skew, block-wide, flat (CRPR), SS | 99.8 ps (58.7 ps late spread) | 145.8 ps, missed (105.9 ps late spread) |
 
 
 ## Release 1.3 candidate
@@ -396,7 +405,7 @@ the database that made it: GDS, LEF (the top's opens the ten reserved M7
 bands and leaves every signal pin clear of obstructions), Liberty for SS,
 TT and FF (the top's with arcs for the AXI ports against clk_cfg_out),
 the routed netlist with and without supply pins, SPEF and the SDC of each
-mode. On the mended RTL's build (layout commit e4fea64) it wrote all 20
+mode. On the mended RTL's build (layout commit 08769f1) it wrote all 20
 files, as it had on release 1.2's, and `make handoff-test` passed.
 `make handoff-lib-check` times the top's AXI arcs in a parent against the
 routed top, and it passes: the slow view is up to 14.9 ps optimistic on
@@ -428,6 +437,7 @@ rumur for the protocol models. The test command is:
     make ci
 
 It runs `signoff run --only lock,design,bench,coverage,mutants` on both levels, the
+width table check on a layout with six faults and on a clean one, the
 eab_link flow through placement with its flow and floorplan checks, the top
 through placement on the placed partition's views with the same checks, and
 `signoff run --early` on both placed levels. Other targets:
@@ -439,7 +449,7 @@ through placement on the placed partition's views with the same checks, and
 | `make link-final` | the partition through routing to GDS, netlist and SPEF |
 | `make link-abstract` | the partition's LEF and one Liberty view a corner |
 | `make link-signoff` | the partition's full sign-off run |
-| `make top-cts`, `make top-route`, `make top-final` | the top's clock trunk and trees, its routing, and its final database, parasitics and GDS |
+| `make top-cts`, `make top-route`, `make top-final` | the top's clock trunk and trees, its routing, and its final database, parasitics and GDS; the GDS is kept only if every drawn shape of M2 to M7 passes the width table check (`build/eab_top_be/reports/width_table.txt`) |
 | `make top-clocks` | the top's clock report (arrivals, insertion, skew, gate enables) at each corner |
 | `make checks`, `make checks-test` | the project's own sign-off scripts, and each on its bad input |
 | `make signoff` | every level from a clean checkout to GDS, `signoff` on each and the own scripts (hours; outside CI) |
