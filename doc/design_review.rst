@@ -194,7 +194,8 @@ changed the design or its flow. Each is covered by release 1.2's
 are signed off and flat timing passes in both modes. The clock-pin slew
 that L7 broke meets on the west tap, and, since each SRAM clock pin has a
 leaf of its own, on every leaf (run record Clock-pin slew and test port
-slew at the top).
+slew at the top). The top's layout of the mended RTL gave case L8, which
+its sign-off (README, section Mended RTL) covers.
 
 .. list-table::
    :header-rows: 1
@@ -261,3 +262,15 @@ slew at the top).
      - medium
      - They have taps of their own at the west end of the cluster gap.
      - the flat skew figure (make checks-flat); sign-off clocks
+   * - L8
+     - Vertical M7 wires of the trunk rule were 0.064 um wide, a width that
+       M7's width table lacks (M7.W.3). The deck marked only a 0.58 um
+       piece of clk_free; its 1.34 um piece and five longer pieces of the
+       upper trunk had no marker.
+     - high
+     - The trunk width stage sets the rule's M7 width to 0.032 um on the
+       routed database and routes its nets with M7 wires again; the top's
+       GDS is kept only if every drawn shape of M2 to M7 is in its
+       layer's width table.
+     - sign-off drc; the width table check (make top-final, make
+       width-table-test)

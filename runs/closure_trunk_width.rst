@@ -158,10 +158,13 @@ What is open
   follows from the mended RTL's cells in the outline fixed at RTL freeze
   and stays listed.
 * The back-end settings still give ``trunk_rule`` with M7 at 0.064 um,
-  which the tree stages use and the trunk width stage narrows. A new run
-  of the back end from its trunk stage could give the rule its final
-  widths there; that was not run, since it would lay the whole back end
-  out again.
+  which the tree stages use and the trunk width stage narrows, and the
+  comments beside it in ``flow/eab_top/backend_settings.tcl`` and
+  ``flow/eab_top/clock_trunk.tcl`` still call the rule double width on
+  M7: both files are inputs of every back-end stage, and editing them
+  would lay the whole back end out again. A new run of the back end
+  from its trunk stage could give the rule its final widths there; that
+  was not run.
 * The lower trunk runs on M3, not on M7 as the trunk plan had intended.
   Its timing is in every figure above; why the router laid it on M3
   was not looked into.
