@@ -29,16 +29,12 @@ WIDTH_TABLE_CHECK = $(PYTHON_EXE) flow/common/check_width_table.py --tech-lef $(
 
 .PHONY: width-table-test
 width-table-test:
-	@mkdir -p build/ci/width_table
+	@mkdir -p build/ci/width_table $(CHECKS)/tests
 	$(PYTHON_EXE) tests/cases/width_table_cases.py build/ci/width_table/bad.gds build/ci/width_table/good.gds
-	@if $(WIDTH_TABLE_CHECK) --gds build/ci/width_table/bad.gds > build/ci/width_table/bad.log 2>&1; then \
-	    echo "width-table-test: FAIL the check passed on a bad layout"; exit 1; \
-	elif ! grep -q "FAIL, 6 shapes" build/ci/width_table/bad.log; then \
-	    echo "width-table-test: FAIL the bad layout did not give six faults"; cat build/ci/width_table/bad.log; exit 1; \
-	fi
+	$(call expect_failure,width_table,FAIL. 6 shapes outside,$(WIDTH_TABLE_CHECK) --gds build/ci/width_table/bad.gds)
 	@$(WIDTH_TABLE_CHECK) --gds build/ci/width_table/good.gds > build/ci/width_table/good.log 2>&1 \
 	    || { echo "width-table-test: FAIL the check failed on a clean layout"; cat build/ci/width_table/good.log; exit 1; }
-	@echo "width-table-test: ok, $$(grep -c "width_table: fault" build/ci/width_table/bad.log) faults found, the clean layout passes"
+	@echo "width-table-test: ok, the clean layout passes"
 
 ci-function:
 	signoff run signoff/eab_link.toml --only $(SIGNOFF_FUNCTION) --out build/ci/eab_link_function
